@@ -1,0 +1,479 @@
+Jones correction unit: specification
+====================================
+
+The Jones correction unit (``jcu``) removes direction-dependent station gains from the
+visibilities of a radio-telescope correlator. For every visibility matrix V of baseline (i, j)
+and for each of up to eight directions d, it forms
+
+    O = inv(J\ :sub:`i,d`) · V · inv(J\ :sub:`j,d`)\ :sup:`H`
+
+and sends O downstream. The station Jones matrices arrive raw from the calibration solver and
+are inverted inside the unit. The block is a flat hard macro in ASAP7, closed at 1.0 GHz at the
+SS corner (0.63 V, 100 C). The correlator chip of a 64-station array carries 16 copies, each
+serving one sixteenth of the frequency channels.
+
+What is seen at the ports and registers is specified in the interface specification
+(``doc/interface.rst``). This document describes how the unit produces it. The reference model
+in ``model/jcu_model_pkg.sv`` implements every number format below bit-exactly.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Function
+   * - Input stage
+     - ``jcu_input_stage``
+     - Registers V and its tags, runs the slot grid and the output credits, drives ``vis_ready``
+   * - Baseline sequencer
+     - ``jcu_sequencer``
+     - Steps through the directions and issues the table reads in fixed slots
+   * - Determinant-reciprocal unit
+     - ``jcu_detinv``
+     - Receives raw Jones matrices, computes their inverses, zeroes and flags near-singular ones
+   * - Inverse tables
+     - ``jcu_tables``, ``jcu_sram_256x128``
+     - Four single-port 256x128 SRAMs, write buffer, table clear, set swap
+   * - Crossbar
+     - ``jcu_crossbar``
+     - Selects the active table of each station parity for the two operand ports
+   * - Correction array
+     - ``jcu_array``, ``jcu_cmul``, ``jcu_round_sat``
+     - ``NUM_CMUL`` complex multipliers, adders, rounding and saturation
+   * - Output buffer
+     - ``jcu_out_buffer``
+     - Credit-managed buffer in front of the corrected stream
+   * - Register block
+     - ``jcu_axi_slave``, ``jcu_regs``
+     - AXI4-Lite slave on ``s_axi_aclk`` and the register file on ``clk``
+   * - Wrappers
+     - ``jcu_clock_gate``, ``jcu_sram_256x128``
+     - Integrated clock gate with test enable, SRAM macro
+
+Data enters on the west edge, passes through the input stage, the array and the output buffer,
+and leaves on the east edge. The tables sit in the north half and feed the array from above.
+Jones matrices and register traffic enter on the north edge.
+
+Number formats
+--------------
+
+A value in format Qm.f is a two's complement integer code of m + f bits whose value is the code
+times 2\ :sup:`-f`. Unsigned formats are marked UQ.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Format
+     - Bits (re + im)
+   * - Visibility element
+     - Q1.15
+     - 16 + 16
+   * - Raw Jones element
+     - Q3.13
+     - 16 + 16
+   * - Stored inverse element
+     - Q3.13
+     - 16 + 16
+   * - Product sum for T, before narrowing
+     - Q6.28
+     - 34 + 34
+   * - Intermediate T = inv(J\ :sub:`i,d`) · V
+     - Q5.15
+     - 20 + 20
+   * - Product sum for O, before narrowing
+     - Q10.28
+     - 38 + 38
+   * - Corrected element
+     - Q1.15
+     - 16 + 16
+
+A 128-bit matrix word holds the elements 00, 01, 10 and 11 in that order from bit 0. Each element
+is 32 bits with the real part in the low half and the imaginary part in the high half, so element
+rc occupies bits [64r + 32c + 15 : 64r + 32c] (real) and [64r + 32c + 31 : 64r + 32c + 16]
+(imaginary).
+
+Narrowing
+~~~~~~~~~
+
+Every narrowing in the unit is the same operation. A code x with f\ :sub:`in` fraction bits is
+narrowed to f\ :sub:`out` fraction bits and W bits by
+
+1. rounding to nearest with ties to even at bit position s = f\ :sub:`in` − f\ :sub:`out`: with
+   q = floor(x / 2\ :sup:`s`) and r = x − q · 2\ :sup:`s`, the result is q + 1 if
+   r > 2\ :sup:`s−1`, or if r = 2\ :sup:`s−1` and q is odd, and q otherwise;
+2. saturating symmetrically: a signed result is clamped to [−(2\ :sup:`W−1` − 1),
+   2\ :sup:`W−1` − 1], an unsigned one to [0, 2\ :sup:`W` − 1].
+
+The most negative code is therefore never produced by a narrowing, and negating or conjugating
+a narrowed value cannot overflow. An input port may still carry the most negative code, and the
+arithmetic accepts it. A narrowing whose result was clamped is said to saturate.
+
+Correction arithmetic
+~~~~~~~~~~~~~~~~~~~~~
+
+With A = inv(J\ :sub:`i,d`) and C = inv(J\ :sub:`j,d`) as stored, the unit computes
+
+- T[m][n] = A[m][0] · V[0][n] + A[m][1] · V[1][n], as the exact Q6.28 sum of the four real
+  products of each part, narrowed to Q5.15;
+- O[m][n] = T[m][0] · conj(C[n][0]) + T[m][1] · conj(C[n][1]), as the exact Q10.28 sum, narrowed
+  to Q1.15.
+
+The conjugate transpose of C is never formed. Each product t · conj(c) has the real part
+t\ :sub:`re` c\ :sub:`re` + t\ :sub:`im` c\ :sub:`im` and the imaginary part
+t\ :sub:`im` c\ :sub:`re` − t\ :sub:`re` c\ :sub:`im`. Stored element C[1][0] therefore feeds the
+products of O[m][1]. A worked case: V = 0.5 I, A = I and C = [[1, 0.5], [0, 1]] give
+O = [[0.5, 0], [0.25, 0.5]].
+
+The saturation flag of an output is set when any of the twelve narrowings that produce its eight
+parts (the four elements of T for that direction and the four elements of O) saturated.
+
+Inverse tables and operand selection
+------------------------------------
+
+Table k (k = 0 to 3) holds set k / 2 and station parity k mod 2. An inverse of station s and
+direction d is stored at word address {s[5:1], d[2:0]} of the table of its set and of parity s[0],
+so one table holds 32 stations by 8 directions. One set is active and is only read. The other is
+the shadow set and is only written, except that the tables of the old active set still serve the
+reads of visibilities accepted before a swap.
+
+Each visibility takes the active set at its acceptance and keeps it for all its table reads. The
+set bit travels with every read to its crossbar select, so a read issued before a swap is taken
+from the old set even when its data returns after the swap.
+
+The crossbar registers, for each operand port, the read data of the table of the visibility's set
+and of the station's parity. If that set was not loaded when the visibility was accepted, the
+operand is forced to zero. An operand word that is all zero is a zeroed inverse, and the zeroed
+flag of the output is set. A non-singular Jones matrix always has a non-zero inverse after
+narrowing, because its inverse has at least one element of magnitude 1/8 or more.
+
+Table clear
+~~~~~~~~~~~
+
+After ``rst_n`` is released, the tables run a clear of 256 cycles that writes zero to every word
+of all four tables, one address a cycle in all four at once. During the clear ``jm_ready`` is low,
+a swap request waits, and no table is read. Visibilities are accepted as usual and are corrected
+with zero inverses and flagged, because no set is loaded. A word that no matrix was written to
+after the clear therefore reads as a zeroed inverse.
+
+Write path
+~~~~~~~~~~
+
+The determinant-reciprocal unit hands each finished inverse to a one-word write buffer. The buffer
+writes it into the shadow table of the station's parity in the first cycle in which that table has
+no read. Reads keep their fixed slots and always win. The unit stalls while the buffer is full.
+
+SRAM writes are blocked while ``scan_en`` is 1 and for two cycles after it falls, because the
+write path still holds shifted bits. The tables are undefined after a scan session, and a
+``rst_n`` that follows it clears them.
+
+Set swap
+~~~~~~~~
+
+A swap is requested by writing 1 to bit 0 of the ``SWAP`` register and acts as a barrier:
+
+1. The request sets ``SWAP_PENDING``. A second request while one is pending has no effect.
+2. ``jm_ready`` falls at once if no matrix is partly received. Otherwise it stays high until the
+   last beat of that matrix (or the ``jm_last`` beat that ends a framing error) is accepted, and
+   falls after it.
+3. The determinant-reciprocal unit and the write buffer drain into the shadow set. A pending table
+   clear finishes first.
+4. At the next slot boundary after the drain, the sets change. The loaded bit of the new active set
+   is set, ``SWAP_PENDING`` clears, and ``jm_ready`` rises again. A visibility accepted at that edge
+   takes the new set.
+
+Since the sets change at a slot boundary whether or not a visibility arrives, a swap completes
+without visibility traffic, for example when software loads the first solution and polls
+``SWAP_PENDING`` before starting the stream. Every direction of one visibility uses one set, and a
+set never goes live with a matrix of the next solution.
+
+Each set has a loaded bit, cleared by ``rst_n`` and set when a swap makes that set active. After a
+compute reset set 0 is active and neither set is loaded.
+
+Correction array and schedule
+-----------------------------
+
+Each direction needs 16 complex multiplies, eight for T = A · V and eight for O = T · C\ :sup:`H`.
+The array has ``NUM_CMUL`` complex multipliers (legal range 2 to 6, planned value 4), so a
+direction takes S = ceil(16 / ``NUM_CMUL``) cycles, called a slot. Every multiplier computes
+x · y or x · conj(y) on a 20-bit operand x (V sign-extended, or T) and a 16-bit operand y (an
+inverse element), with four real multipliers. Each output element is the sum of two complex
+products, formed in carry-save form ahead of one carry-propagate adder.
+
+At ``NUM_CMUL`` = 4 the first cycle of a slot issues row 0 of A against all of V, the second
+row 1, and the third and fourth cycles issue the rows of T of the previous direction against C.
+At other values the sixteen products of a slot are issued in the same order, ``NUM_CMUL`` at a
+time, and the T · C products of a direction follow in a later slot once its T is narrowed.
+
+Table reads
+~~~~~~~~~~~
+
+The read schedule is the same for every baseline. inv(J\ :sub:`i,d`) is read in the first cycle
+of the direction's slot and inv(J\ :sub:`j,d`) six cycles later, in the third cycle of the next
+slot, so that C is held until the T · C products of direction d have issued. Each table is
+therefore read only in the first and third cycles of a slot. A same-parity pair (i and j both
+even or both odd, including i = j) takes two reads of one table in different cycles, and a mixed
+pair reads two tables, with identical timing, so the latency does not depend on the pair.
+
+Latency
+~~~~~~~
+
+Edges are counted after the edge that accepts the visibility (edge 0), at ``NUM_CMUL`` = 4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Edge
+   * - V and tags registered
+     - 0
+   * - Table address and set bit registered at the tables
+     - 1
+   * - SRAM captures the address
+     - 2
+   * - Channel read register holds inv(J\ :sub:`i,d`), loaded only in the cycle after a read
+     - 3
+   * - Crossbar register beside the array holds A
+     - 4
+   * - Operand copies registered beside the multipliers
+     - 5
+   * - A · V issued, one row of A a cycle
+     - 6 and 7
+   * - Rows of T narrowed
+     - 10 and 11
+   * - inv(J\ :sub:`j,d`) reaches the operand copies (address at edge 7)
+     - 11
+   * - T · C issued in the next slot
+     - 12 and 13
+   * - Rows of O narrowed
+     - 16 and 17
+   * - Output register drives ``cor_valid``
+     - 18
+
+The latency of 18 cycles is within the 20 allowed. Later directions follow every 4 cycles. The
+figure is the same for every direction count, station parity, set and table update while
+``cor_ready`` stays high. At other values of ``NUM_CMUL`` the latency is also constant, and only the
+planned value is held to the limit.
+
+The visibility operand and each crossbar output reach every multiplier. Each is registered again
+beside its group of multipliers in copies marked ``(* keep *)``, so that no array register drives
+more than 24 sinks and synthesis does not merge the copies.
+
+Input stage, slot grid and output buffer
+----------------------------------------
+
+A free-running slot counter starts with the compute reset. ``vis_ready`` is high only in the last
+cycle of a slot, so acceptances are always a whole number of slots apart and every visibility
+starts on the slot grid. A visibility with D directions occupies D slots of the array, and the
+next one is accepted no earlier than D slots later.
+
+The output buffer holds 16 corrected matrices, counting the one on the output register. The input
+stage keeps a credit count of free entries, takes D credits at each acceptance, and gets one back
+at each output transfer. ``vis_ready`` is high only when at least D credits (for the direction count
+in ``CONTROL``) are free, so the array never stalls. With ``cor_ready`` held high the credits never
+run short, and the stream runs at one matrix every S cycles for every direction count.
+
+Determinant-reciprocal unit
+---------------------------
+
+The unit receives one Jones matrix J = [[a, b], [c, d]] in two beats of ``jm_data``. It computes
+inv(J) = adj(J) · conj(det) / \|det\|\ :sup:`2` with adj(J) = [[d, −b], [−c, a]], using one complex
+multiplier of four 18 by 18 real multipliers, iteratively. It accepts a new matrix at least every
+32 cycles and holds one matrix in its input buffer while it works on the previous one.
+
+The algorithm, with the codes of each step:
+
+1. **Determinant.** D = a · d − b · c, exact, as two 34-bit codes with 26 fraction bits (Q8.26).
+2. **Normalization.** z is the smaller of the counts of redundant sign bits of D\ :sub:`re` and
+   D\ :sub:`im` in 34 bits (0 to 33). Both parts are shifted left by z and narrowed by 16 bits to
+   n, two 18-bit codes (Q1.17). If D is zero the matrix is singular.
+3. **Squared magnitude.** m = n\ :sub:`re`\ :sup:`2` + n\ :sub:`im`\ :sup:`2`, exact, a 36-bit
+   unsigned code (UQ2.34), between 2\ :sup:`32` and 2\ :sup:`35`.
+4. **Singularity test.** The matrix is singular if D is zero, or if z ≥ 7 and
+   floor(m / 2\ :sup:`2z−12`) < ``THRESHOLD``. This is \|det\|\ :sup:`2` < ``THRESHOLD`` ·
+   2\ :sup:`−32` evaluated on the normalized value. For z ≤ 6 the matrix is never singular.
+5. **Mantissa.** h is the position of the leading one of m (32 to 34) and g = h − 34. m is
+   narrowed by h − 17 bits to f, an 18-bit unsigned code (UQ1.17, 1 ≤ f < 2).
+6. **Seed.** The index i is bits [16:10] of f. The seed is r\ :sub:`0` =
+   floor((2\ :sup:`19` + e) / (2e)) with e = 257 + 2i, a 10-bit unsigned code (UQ0.10), the
+   reciprocal of the middle of the index interval rounded to nearest. The table has 128 entries.
+7. **Newton step.** p = f · r\ :sub:`0` (exact, UQ1.27). q = 2\ :sup:`28` − p narrowed by 10 bits
+   to 18 bits (UQ1.17). r\ :sub:`1` = r\ :sub:`0` · q narrowed by 10 bits to 18 bits (UQ1.17).
+8. **Scaled conjugate.** w = conj(n) · r\ :sub:`1`, each part narrowed by 17 bits to an 18-bit code
+   (Q1.17).
+9. **Inverse.** Each element of adj(J) · w is formed as the exact product of the Jones element and
+   w (34-bit parts with 30 fraction bits), negated exactly for −b and −c. With s = 24 + g − z, the
+   part is narrowed by s bits to Q3.13 if s > 0, and otherwise shifted left by −s and saturated
+   to 16 bits.
+
+A singular matrix is written as zero, counted in ``SINGULAR_COUNT`` and flagged in ``FLAGS``.
+The value of ``THRESHOLD`` is sampled when the matrix's second beat is accepted.
+
+Jones framing
+~~~~~~~~~~~~~
+
+The first beat carries elements 00 and 01 and the station and direction, the second beat
+elements 10 and 11 with ``jm_last`` high. A first beat with ``jm_last`` high, or a second beat
+with ``jm_last`` low, breaks the framing. The matrix is dropped and one framing error is counted.
+After a first beat with ``jm_last`` high the next beat is a first beat again. After a second beat
+without ``jm_last`` the unit drops every beat up to and including the next one with ``jm_last``
+high, and the beat after it is a first beat.
+
+Register block
+--------------
+
+The registers live in the ``clk`` domain. The AXI4-Lite slave on ``s_axi_aclk`` holds one write
+request (address, data, strobes) stable and toggles a request bit, and the compute domain performs
+the write at the next ``clk`` edge. Reads sample the register file's read multiplexer through the
+synchronous path. Event counters and sticky flags count single-cycle ``clk`` events in the ``clk``
+domain, so no event is lost between the clocks. The register map and the access rules are in the
+interface specification.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock (SDC name)
+     - Port
+     - Functional mode
+     - Scan shift mode
+   * - ``clk``
+     - ``clk``
+     - 1.0 ns
+     - 10 ns
+   * - ``clk_axi``
+     - ``s_axi_aclk``
+     - generated, ``clk`` divided by 2, 2.0 ns, rising edges aligned with ``clk``
+     - generated, divided by 1, 10 ns
+
+The AXI4-Lite clock comes from the chip's clock generator, divided from the compute clock and in
+phase with it. The block times the paths between the two clocks as synchronous paths and keeps the
+insertion delays of the two trees within 30 ps of each other. The arrivals at the two clock ports
+must differ by no more than 20 ps on the chip. This figure is added to the setup and hold
+uncertainty of every path between the two clocks, in both directions, because the chip cannot
+repair such a path inside the macro.
+
+Resets are synchronous and active low. Each is registered once at its port and distributed through
+replicated flops, so it acts two edges after the port changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clock
+     - Minimum length
+     - Clears
+   * - ``rst_n``
+     - ``clk``
+     - 8 cycles of ``clk``
+     - Pipeline, sequencer, detinv, write buffer, output buffer, slot counter, credits, registers,
+       counters, flags, loaded bits, active set, pending swap. Starts the table clear on release.
+   * - ``s_axi_aresetn``
+     - ``clk_axi``
+     - 4 cycles of ``clk_axi``
+     - AXI4-Lite handshake state. Transactions in progress are abandoned without a response.
+
+A reset of one domain alone leaves the other running. A compute reset keeps the AXI4-Lite slave
+working, which answers every transaction performed while the compute domain is in reset with
+SLVERR, and accepts none while it sees the reset. An AXI4-Lite reset leaves the registers, counters,
+tables and the correction stream untouched. The signals that cross between the domains take these
+values while either side is in reset:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Direction
+     - Value while its source is in reset
+     - Handling by the receiver in reset
+   * - write request toggle, address, data, strobes
+     - ``clk_axi`` to ``clk``
+     - toggle 0
+     - the compute domain follows the toggle without acting while ``axi_in_reset`` is 1
+   * - ``axi_in_reset``
+     - ``clk_axi`` to ``clk``
+     - 1
+     - ignored while the compute domain is in reset
+   * - register read data
+     - ``clk`` to ``clk_axi``
+     - reset values of the registers
+     - not sampled while the slave is in reset
+   * - ``compute_in_reset``
+     - ``clk`` to ``clk_axi``
+     - 1
+     - ignored while the slave is in reset
+
+The minimum lengths cover two edges of registration and distribution, the handshake flags seen by
+the other domain at one of its edges, and a margin of two edges. ``rst_n`` is 8 cycles because the
+``compute_in_reset`` flag must be seen by the slave for at least two ``clk_axi`` edges.
+
+Modes and scan
+~~~~~~~~~~~~~~
+
+The modes are ``func`` and ``shift``. In ``shift`` ``scan_en`` is 1 and both clock ports run at
+100 MHz. Every flop is a muxed-D scan flop. The flops form 16 chains, each inside one clock
+domain, 15 on ``clk`` balanced to within one flop and one on ``clk_axi``, with ``scan_in[k]`` and
+``scan_out[k]`` at the ends of chain k (chain 15 on ``clk_axi``). Clock gates are the kit's ICG
+cells behind ``jcu_clock_gate``, with ``scan_en`` on the test enable. The scan ports stand in the
+RTL with ``scan_out`` tied low. The flow replaces the flops and stitches the chains by location.
+
+Floorplan, power and clock tree
+-------------------------------
+
+The outline is a rectangle 1.6 times as wide as it is tall, with a starting utilization of 54%,
+counted as standard-cell plus macro area over core area at the first synthesis. Each SRAM is
+16.72 by 84.0 um, 5,618 um\ :sup:`2` for the four. The core area is
+(A\ :sub:`cells` + 5,618) / 0.54, its height the square root of that area over 1.6, and its width
+1.6 times the height. The outline is fixed at RTL freeze from the measured area.
+
+The SRAMs stand upright in two facing pairs, one pair for each set, in the north-west and
+north-east of the core. Each pair is flush with the north edge and set in from the west or east
+edge by a column of about 20 um for the input or output stage and its pins. The left macro of each
+pair is mirrored so that both pin sides face a channel of at least 16 um, which holds the read
+registers, the write and address registers and the hold buffers that the SRAM inputs need. The
+determinant-reciprocal unit and the register block lie between the pairs under the north pins. The
+correction array fills the center and the band under the pairs, with the crossbar and operand
+registers at its top. The input stage lies along the west edge and the output buffer along the east
+edge.
+
+Signals route on M2 to M7, with pins on M4 and M6 on the west and east edges and on M5 and M7 on
+the north and south edges. The grid has M1 and M2 rails, M5 and M6 straps, M7 straps, and an M8
+and M9 mesh that carries power only. The block's supply pins are the M9 straps. Each SRAM joins the
+grid through M5 straps over its M4 rails. Static drop must stay within 3% of the supply on each
+rail, with 2 mW assumed for each SRAM. It is measured from the chip's supply bumps over the block,
+one bump of each rail on a 50 um pitch in both directions, offset by 25 um between the rails.
+
+The ``clk`` port is at the middle of the south edge, and its tree is built with clock wires on M5
+and M6. ``s_axi_aclk`` enters with the AXI4-Lite pins on the north edge. SRAM clock pins hang on
+the register tree. The first Vt flavour is LVT, which gives the flops and clock buffers. SLVT is
+used only where repair needs it and stays at or below 35% of cells.
+
+Size
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Estimated cells after synthesis
+   * - Correction array at ``NUM_CMUL`` = 4
+     - 18,000
+   * - Determinant-reciprocal unit
+     - 7,000
+   * - Tables, crossbar and operand copies
+     - 3,000
+   * - Output buffer, rounding
+     - 4,000
+   * - Input stage and sequencer
+     - 1,500
+   * - Register block
+     - 2,000
+
+About 35,000 cells after synthesis grow to about 50,000 placed with scan, hold buffers, repair and
+the clock tree. Of the legal values of ``NUM_CMUL`` only 4 keeps one direction every 4 cycles
+without idle multipliers, so it stays at 4.
