@@ -409,15 +409,21 @@ Requests that meet
      - The matrix uses the value sampled at its second beat
    * - Write to the same table word by two matrices of one solution
      - The later matrix's inverse stays
-   * - ``s_axi_aresetn`` during a write, before the compute domain performed it
+   * - ``SWAP`` write, then a ``STATUS`` read accepted at or after the edge where ``bvalid`` rises
+     - ``SWAP_PENDING`` reads 1 until the swap has taken place
+   * - ``s_axi_aresetn`` acting at or before the ``clk_axi`` edge that would perform a write
      - The write is abandoned and has no effect
-   * - ``s_axi_aresetn`` at or after the edge that performs the write
+   * - ``s_axi_aresetn`` acting after the edge that performs a write
      - The write takes effect, no response is given
-   * - ``rst_n`` during a register write or read
-     - The access is answered with SLVERR if the compute domain is in reset when it is performed
+   * - ``rst_n`` acting at or before the ``clk`` edge that takes a write, or that a read samples
+     - The access is answered with SLVERR, and a write has no effect
 
 Resets
 ------
+
+A reset acts two edges after its port: sampled low at edge E, it loads the reset values at edge
+E + 2 and at every edge up to two edges after it is first sampled high again. The slave refuses new transfers in every ``clk_axi`` cycle that follows a ``clk`` edge at
+which the compute reset acted.
 
 ``rst_n`` must be low for at least 8 ``clk`` cycles and ``s_axi_aresetn`` for at least 4
 ``clk_axi`` cycles. The first access after each reset ends is accepted: a visibility in the slot

@@ -128,8 +128,8 @@ t\ :sub:`im` c\ :sub:`re` − t\ :sub:`re` c\ :sub:`im`. Stored element C[1][0] 
 products of O[m][1]. A worked case: V = 0.5 I, A = I and C = [[1, 0.5], [0, 1]] give
 O = [[0.5, 0], [0.25, 0.5]].
 
-The saturation flag of an output is set when any of the twelve narrowings that produce its eight
-parts (the four elements of T for that direction and the four elements of O) saturated.
+The saturation flag of an output is set when any of the sixteen narrowings of its direction
+saturated: the real and imaginary parts of the four elements of T and of the four elements of O.
 
 Inverse tables and operand selection
 ------------------------------------
@@ -147,8 +147,9 @@ from the old set even when its data returns after the swap.
 The crossbar registers, for each operand port, the read data of the table of the visibility's set
 and of the station's parity. If that set was not loaded when the visibility was accepted, the
 operand is forced to zero. An operand word that is all zero is a zeroed inverse, and the zeroed
-flag of the output is set. A non-singular Jones matrix always has a non-zero inverse after
-narrowing, because its inverse has at least one element of magnitude 1/8 or more.
+flag of the output is set. A non-singular Jones matrix never gives an all-zero word, because
+with every Jones element below 4√2 in magnitude its inverse has an element of magnitude 1/23 or
+more.
 
 Table clear
 ~~~~~~~~~~~
@@ -281,7 +282,8 @@ Determinant-reciprocal unit
 
 The unit receives one Jones matrix J = [[a, b], [c, d]] in two beats of ``jm_data``. It computes
 inv(J) = adj(J) · conj(det) / \|det\|\ :sup:`2` with adj(J) = [[d, −b], [−c, a]], using one complex
-multiplier of four 18 by 18 real multipliers, iteratively. It accepts a new matrix at least every
+multiplier of four real multipliers, iteratively. Note that f and q are unsigned 18-bit codes, so
+the multipliers take 19-bit signed operands or an unsigned mode. It accepts a new matrix at least every
 32 cycles and holds one matrix in its input buffer while it works on the previous one.
 
 The algorithm, with the codes of each step:
@@ -307,7 +309,7 @@ The algorithm, with the codes of each step:
 9. **Inverse.** Each element of adj(J) · w is formed as the exact product of the Jones element and
    w (34-bit parts with 30 fraction bits), negated exactly for −b and −c. With s = 24 + g − z, the
    part is narrowed by s bits to Q3.13 if s > 0, and otherwise shifted left by −s and saturated
-   to 16 bits.
+   symmetrically to 16 bits, like every narrowing.
 
 A singular matrix is written as zero, counted in ``SINGULAR_COUNT`` and flagged in ``FLAGS``.
 The value of ``THRESHOLD`` is sampled when the matrix's second beat is accepted.

@@ -1,0 +1,143 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the requirements and the plan,
+and a second set of cases was worked through the plan later. Each finding below has the fix that
+went into the specification and the test or run that covers it. Bench runs are named by their
+``+test`` argument in ``design.json``.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Back-to-back directions at full rate: with inv(J\ :sub:`j,d`) read two cycles after
+       inv(J\ :sub:`i,d`), the next direction's inverse reached the operand copies before T · C of
+       direction d issued, so every direction but the last used the wrong inverse.
+     - serious
+     - inv(J\ :sub:`j,d`) is read six cycles after inv(J\ :sub:`i,d`), in the third cycle of the
+       next slot. Each table is read only in slot cycles 0 and 2.
+     - Bench runs ``workload`` and ``directions``, bit-exact, distinct inverses per direction
+   * - DR-2
+     - The conjugate transpose taken as a flip of the cross terms computes T · conj(C) instead of
+       T · C\ :sup:`H`. With V = 0.5 I, inv(J\ :sub:`i`) = I, inv(J\ :sub:`j`) = [[1, 0.5], [0, 1]]
+       the result must be [[0.5, 0], [0.25, 0.5]].
+     - serious
+     - The indexed formula O[m][n] = Σ\ :sub:`k` T[m][k] · conj(C[n][k]) and the sign pattern of
+       t · conj(c) are in the specification and the model.
+     - Bench run ``arithmetic`` with values typed in as numbers, and the model self-test
+   * - DR-3
+     - One direction at full rate with a swap pending: the last read before the swap returned
+       after it and was taken from the new set.
+     - serious
+     - Every read carries its set bit to its own crossbar select.
+     - Bench run ``swap`` at every direction count, bit-exact
+   * - DR-4
+     - The solver streams the next set right after a swap request, so the swap never takes effect
+       and the matrices go into the set about to go live.
+     - serious
+     - The swap is a barrier with ``SWAP_PENDING`` and ``ACTIVE_SET`` status bits.
+     - Bench run ``swap``: Jones stream at full rate, under back-pressure and after a framing error
+   * - DR-5
+     - Visibilities after power-up or a compute reset read tables that were never written and
+       send valid, unflagged output.
+     - serious
+     - A loaded bit for each set, and zero inverses with the flag while the set is not loaded.
+       Extended by R2-5.
+     - Bench run ``resets``: traffic right after each reset, before and after the first swap
+   * - DR-6
+     - Singular and framing events are single ``clk`` cycles, and counters in the ``clk_axi``
+       domain lose half of them.
+     - serious
+     - Counters and sticky flags live in the ``clk`` domain, and the register block reads them.
+     - Bench runs ``framing`` and ``axi`` with events in both ``clk`` phases
+   * - DR-7
+     - Setting ``NUM_CMUL`` to the value nearest the size estimate could pick 3 (167 M matrices/s)
+       or 5 (a fifth of the multipliers idle).
+     - serious
+     - ``NUM_CMUL`` stays 4. If the count is off the estimate, the planned size is corrected.
+     - First synthesis report by unit, and the figure ``matrix_rate_msps``
+   * - DR-8
+     - The channel read register was missing from the latency budget.
+     - minor
+     - Added. The budget is 18 edges of the 20 allowed.
+     - Figure ``latency_cycles`` in every run
+   * - DR-9
+     - A band under the tables would have held the array, crossbar and operand copies at 74 to 84%
+       after scan and repair.
+     - minor
+     - SRAM pairs in the north-west and north-east, the array in the center and the band.
+     - Trial placement: congestion, density and layout picture in ``runs/``
+   * - DR-10
+     - 16 chains balanced to one flop cannot each stay inside one clock domain.
+     - minor
+     - 15 chains on ``clk`` balanced to one flop, one on ``clk_axi``.
+     - Scan shift simulation and the floorplan and scan check in CI
+   * - DR-11
+     - On the first edge after ``scan_en`` falls, the write path can write a shifted word into a
+       table.
+     - minor
+     - Writes stay blocked for two cycles after ``scan_en`` falls.
+     - Bench run ``scan``
+   * - DR-12
+     - Fed over every M9 strap, the static drop reads under 1% and says little about the block in
+       the chip.
+     - minor
+     - Drop is measured from supply bumps at the pitch that the specification states.
+     - Sign-off ``ir`` with ``power.sources`` at the bump positions
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R2-1
+     - A swap requested after the last ``jm_last`` of a solution still lets the first matrix of
+       the next solution into the set about to go live, because ``jm_ready`` fell only after the
+       next ``jm_last``.
+     - serious
+     - ``jm_ready`` falls at once unless a matrix is partly received, and then after that
+       matrix's last beat.
+     - Bench run ``swap``: request between matrices and during a partly received matrix
+   * - R2-2
+     - A visibility accepted off the four-cycle grid collides with the previous one in a table
+       and in the multipliers.
+     - serious
+     - A free-running slot counter. ``vis_ready`` is high only in the last cycle of a slot, so
+       acceptances are a whole number of slots apart.
+     - Grid assertion in every bench run, with sources that raise ``vis_valid`` at random
+   * - R2-3
+     - A swap never completes while no visibilities arrive, which deadlocks software that polls
+       ``SWAP_PENDING`` before starting the stream.
+     - serious
+     - The sets change at the next slot boundary after the drain, with or without traffic.
+     - Bench run ``swap``: swap with no visibility traffic
+   * - R2-4
+     - Paths between ``clk`` and ``clk_axi`` have no margin for a difference in arrival at the
+       two clock ports, which the chip cannot repair inside the macro.
+     - serious
+     - The arrivals may differ by at most 20 ps. The figure is added to setup and hold
+       uncertainty between the clocks and handed to integration.
+     - Sign-off timing in ``func`` with the constraint in ``constraints/``
+   * - R2-5
+     - A matrix dropped by a framing error leaves its table word unwritten, and the swap marks the
+       whole set as loaded, so power-up contents are used without a flag.
+     - serious
+     - After each compute reset the tables are cleared to zero in 256 cycles, with ``jm_ready``
+       low and swaps held. An unwritten word reads as a zeroed inverse and is flagged.
+     - Bench runs ``framing`` and ``resets``
