@@ -7,8 +7,8 @@ reference model.
 
 Cycles are counted in rising edges of ``clk`` unless ``clk_axi`` is named. A transfer on a
 valid/ready interface takes place at a rising edge at which both signals are high. Every output
-port is driven by a flop. ``vis_valid`` and ``cor_ready`` act within their cycle, as the handshake
-requires. All other inputs are registered at the boundary before they act.
+port is driven by a flop. ``vis_valid``, ``cor_ready``, ``jm_valid`` and ``jm_last`` act within their
+cycle, as the handshakes require. All other inputs are registered at the boundary before they act.
 
 Ports
 -----
@@ -255,7 +255,10 @@ element has its real part in the low 16 bits. The inverse is written to the shad
 any earlier inverse of that station and direction there.
 
 ``jm_ready`` is low while the compute domain is in reset, during the table clear, while the unit's
-input buffer is full, and during a swap barrier. The unit accepts at least one matrix every 32
+input buffer is full, and during a swap barrier. The barrier lowers ``jm_ready`` from the second
+``clk`` edge after the edge that takes the ``SWAP`` write, unless a matrix is partly received. A first
+beat accepted before that belongs to the solution being loaded, and its matrix is written into the
+shadow set before the sets change. The unit accepts at least one matrix every 32
 cycles under sustained traffic. Framing errors are handled as the specification states: the
 matrix is dropped and counted, and the unit resynchronizes.
 
@@ -393,7 +396,7 @@ Requests that meet
      - The counter becomes 1, the event is not lost
    * - ``FLAGS`` write of 1 and the flag's event in the same ``clk`` cycle
      - The flag stays set
-   * - Swap request while a swap is pending
+   * - Swap request while a swap is pending, including at the edge where the sets change
      - No effect, one swap follows
    * - Swap request against a table write in progress or a matrix partly received
      - The matrix completes and is written into the old shadow set before the sets change
@@ -404,7 +407,8 @@ Requests that meet
    * - Visibility accepted before the sets change
      - All its directions use the old set, even reads issued after the change
    * - ``CONTROL`` write while visibilities are in flight
-     - Each visibility keeps the direction count it was accepted with
+     - Each visibility keeps the direction count that ``CONTROL`` held in the cycle before its
+       accepting edge. A write taking effect at the accepting edge itself applies to the next one
    * - ``THRESHOLD`` write while a matrix is being inverted
      - The matrix uses the value sampled at its second beat
    * - Write to the same table word by two matrices of one solution
@@ -428,5 +432,5 @@ which the compute reset acted.
 ``rst_n`` must be low for at least 8 ``clk`` cycles and ``s_axi_aresetn`` for at least 4
 ``clk_axi`` cycles. The first access after each reset ends is accepted: a visibility in the slot
 after ``vis_ready`` rises, a register access at the first ``clk_axi`` edge after ``awready``,
-``wready`` or ``arready`` rises. ``jm_ready`` rises 256 cycles after the compute reset ends, when
-the table clear is done. Each reset's effect on the other domain is given in the specification.
+``wready`` or ``arready`` rises. ``jm_ready`` rises when the table clear is done: with edge R the first edge that samples
+``rst_n`` high, it is high in the cycle after edge R + 258. Each reset's effect on the other domain is given in the specification.

@@ -165,7 +165,11 @@ Write path
 
 The determinant-reciprocal unit hands each finished inverse to a one-word write buffer. The buffer
 writes it into the shadow table of the station's parity in the first cycle in which that table has
-no read. Reads keep their fixed slots and always win. The unit stalls while the buffer is full.
+no read and no visibility accepted before the last swap still has a read of that set to come. Reads
+keep their fixed slots and always win. The second condition matters right after a swap, because
+the old active set, now the shadow, still serves the tail of the reads of earlier visibilities
+(up to 8 slots), and a fast solver can send the next solution's first matrix within them. The
+unit stalls while the buffer is full.
 
 SRAM writes are blocked while ``scan_en`` is 1 and for two cycles after it falls, because the
 write path still holds shifted bits. The tables are undefined after a scan session, and a
@@ -177,7 +181,8 @@ Set swap
 A swap is requested by writing 1 to bit 0 of the ``SWAP`` register and acts as a barrier:
 
 1. The request sets ``SWAP_PENDING``. A second request while one is pending has no effect.
-2. ``jm_ready`` falls at once if no matrix is partly received. Otherwise it stays high until the
+2. ``jm_ready`` falls at once (at the second edge after the request is taken) if no matrix is
+   partly received. Otherwise it stays high until the
    last beat of that matrix (or the ``jm_last`` beat that ends a framing error) is accepted, and
    falls after it.
 3. The determinant-reciprocal unit and the write buffer drain into the shadow set. A pending table
