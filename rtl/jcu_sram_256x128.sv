@@ -1,0 +1,27 @@
+module jcu_sram_256x128 (
+  input  logic         clk,
+  input  logic         scan_en,
+  input  logic         chip_enable,
+  input  logic         write_enable,
+  input  logic [7:0]   address,
+  input  logic [127:0] write_data,
+  output logic [127:0] read_data
+);
+
+  logic enable_pin;
+  logic write_pin;
+
+  // the enable flops carry shifted bits during scan, so scan_en keeps the macro idle
+  assign enable_pin = chip_enable & ~scan_en;
+  assign write_pin = write_enable & ~scan_en;
+
+  fakeram_256x128 macro (
+    .clk(clk),
+    .ce_in(enable_pin),
+    .we_in(write_pin),
+    .addr_in(address),
+    .wd_in(write_data),
+    .rd_out(read_data)
+  );
+
+endmodule

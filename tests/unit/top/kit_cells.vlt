@@ -1,0 +1,3 @@
+`verilator_config
+
+lint_off -rule SPECIFYIGN -file "*/icg_model.v"
