@@ -1,0 +1,59 @@
+include = "signoff/jcu.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/jcu/1_synth.v"
+odb = "build/jcu/7_final.odb"
+gds = "build/jcu/jcu.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/jcu_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/jcu_shift.sdc"]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.50]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.50]
+output_ns = [0.0, 0.50]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["model/fakeram_256x128.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps every flop for its scan twin and stitches the 16 chains by location after global placement"
+
+# One point for each supply bump over the block, 50 um apart on each rail, with VSS half a pitch
+# from VDD in both directions. The list is for a 230 x 144 um die and is written again by
+# scripts/bump_sources.py once the outline is frozen.
+[power]
+sources.VDD = [
+    ["M9", 25.0, 25.0], ["M9", 25.0, 75.0], ["M9", 25.0, 125.0],
+    ["M9", 75.0, 25.0], ["M9", 75.0, 75.0], ["M9", 75.0, 125.0],
+    ["M9", 125.0, 25.0], ["M9", 125.0, 75.0], ["M9", 125.0, 125.0],
+    ["M9", 175.0, 25.0], ["M9", 175.0, 75.0], ["M9", 175.0, 125.0],
+    ["M9", 225.0, 25.0], ["M9", 225.0, 75.0], ["M9", 225.0, 125.0],
+]
+sources.VSS = [
+    ["M9", 50.0, 50.0], ["M9", 50.0, 100.0], ["M9", 100.0, 50.0],
+    ["M9", 100.0, 100.0], ["M9", 150.0, 50.0], ["M9", 150.0, 100.0],
+    ["M9", 200.0, 50.0], ["M9", 200.0, 100.0],
+]
