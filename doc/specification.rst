@@ -122,6 +122,10 @@ With A = inv(J\ :sub:`i,d`) and C = inv(J\ :sub:`j,d`) as stored, the unit compu
 - O[m][n] = T[m][0] · conj(C[n][0]) + T[m][1] · conj(C[n][1]), as the exact Q10.28 sum, narrowed
   to Q1.15.
 
+With these formats the narrowing of T cannot saturate: its largest product sum is
+2\ :sup:`32` − 2\ :sup:`16`, which narrows to 2\ :sup:`19` − 8. The clamp is kept so that every
+narrowing is the same operation.
+
 The conjugate transpose of C is never formed. Each product t · conj(c) has the real part
 t\ :sub:`re` c\ :sub:`re` + t\ :sub:`im` c\ :sub:`im` and the imaginary part
 t\ :sub:`im` c\ :sub:`re` − t\ :sub:`re` c\ :sub:`im`. Stored element C[1][0] therefore feeds the
@@ -463,24 +467,52 @@ used only where repair needs it and stays at or below 35% of cells.
 Size
 ----
 
+The plan estimated about 35,000 cells after synthesis. The first synthesis (run 001 in ``runs/``)
+counted 66,151 cells and 8,921 um\ :sup:`2` of standard cells:
+
 .. list-table::
    :header-rows: 1
 
    * - Unit
-     - Estimated cells after synthesis
+     - Planned cells
+     - Synthesized cells
+     - Flops
+     - Area (um\ :sup:`2`)
    * - Correction array at ``NUM_CMUL`` = 4
      - 18,000
+     - 40,875
+     - 3,105
+     - 5,237
    * - Determinant-reciprocal unit
      - 7,000
-   * - Tables, crossbar and operand copies
+     - 14,530
+     - 1,222
+     - 1,812
+   * - Tables and crossbar
      - 3,000
-   * - Output buffer, rounding
+     - 3,675
+     - 1,153
+     - 518
+   * - Output buffer
      - 4,000
+     - 4,909
+     - 2,557
+     - 1,057
    * - Input stage and sequencer
      - 1,500
+     - 554
+     - 200
+     - 86
    * - Register block
      - 2,000
+     - 1,587
+     - 297
+     - 210
 
-About 35,000 cells after synthesis grow to about 50,000 placed with scan, hold buffers, repair and
-the clock tree. Of the legal values of ``NUM_CMUL`` only 4 keeps one direction every 4 cycles
-without idle multipliers, so it stays at 4.
+The array and the determinant-reciprocal unit are about twice the estimate, because ABC maps the
+hand-written carry-save trees for delay into many small ASAP7 cells (the array's 16 real
+multipliers come to about 2,300 cells each). The planned size is therefore corrected to about
+66,000 cells after synthesis and about 75,000 placed with scan, taps, hold buffers, repair and the
+clock tree. ``NUM_CMUL`` stays 4, the only legal value that keeps one direction every 4 cycles
+without idle multipliers. At the corrected size the core comes to about 27,000 um\ :sup:`2`
+(208 by 130 um) by the outline rule.

@@ -167,3 +167,10 @@ Chosen widths
 The widths of the determinant-reciprocal unit hold. For T the search selects Q5.17, while the
 specification fixes Q5.15. The model's defaults follow the specification, and
 ``t_fraction_bits`` = 17 gives the selected width.
+
+The RTL keeps Q5.15. At that width the array's own error (4.5 LSB at the largest, 0.62 RMS)
+stays below the end-to-end error that the Q3.13 storage already causes, and raises the end-to-end
+RMS error from 0.87 to 1.03 LSB. Q5.17 would widen the x operand of all sixteen array multipliers
+and every T register by two bits, at about 10% more array area. The change is listed as open in
+``signoff/pending`` under ``jcu:wordlength``, and the model computes it with
+``t_fraction_bits`` = 17.
