@@ -18,25 +18,74 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "s_axi_aclk", "period_ns": 2.0, "target_ns": 2.0}
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "s_axi_aclk",
+      "period_ns": 2.0,
+      "target_ns": 2.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
-  "more_resets": [{"port": "s_axi_aresetn", "active": "low", "sync": true}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "s_axi_aresetn",
+      "active": "low",
+      "sync": true
+    }
+  ],
   "bench": {
     "top": "jcu_tb",
-    "files": ["model/jcu_model_pkg.sv", "tb/jcu_tb.sv"],
+    "files": [
+      "model/jcu_model_pkg.sv",
+      "tb/jcu_tb.sv"
+    ],
     "inc": [],
     "data": [],
-    "seconds": 40,
-    "plusargs": ["+test=workload"],
+    "seconds": 20,
+    "plusargs": [
+      "+test=workload",
+      "+test=dircount",
+      "+test=arith",
+      "+test=swap",
+      "+test=backpressure",
+      "+test=axi",
+      "+test=framing",
+      "+test=reset",
+      "+test=scan",
+      "+test=swap +seed=2",
+      "+test=backpressure +seed=3",
+      "+test=reset +seed=4"
+    ],
     "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/jcu_model_pkg.sv",
-  "macros": ["fakeram_256x128"],
+  "macros": [
+    "fakeram_256x128"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/jcu_func.sdc"]},
-  "goal": {"figure": "bench_matrix_rate_msps", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["Wordlength Optimization lecture (Markovic, EE216B)"]}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/jcu_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_matrix_rate_msps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Wordlength Optimization lecture (Markovic, EE216B)"
+    ]
+  }
 }

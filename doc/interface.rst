@@ -51,7 +51,7 @@ Ports
      - 16
      - ``clk``, bit 15 ``clk_axi``
      - south
-     - Scan chain outputs, 0 in functional mode
+     - Scan chain outputs. In functional mode they follow the last flop of each chain
    * - ``vis_valid``
      - in
      - 1
