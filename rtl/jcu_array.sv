@@ -225,10 +225,10 @@ module jcu_array #(
       y_re = '0;
       y_im = '0;
       for (int c = 0; c < S; c++) begin
-        x_re = x_re | ({20{select[0][c]}} & x_source[c][19:0]);
-        x_im = x_im | ({20{select[1][c]}} & x_source[c][39:20]);
-        y_re = y_re | ({16{select[2][c]}} & y_source[c][15:0]);
-        y_im = y_im | ({16{select[3][c]}} & y_source[c][31:16]);
+        x_re = x_re | ({20{select[0][c]}} & 20'(x_source[c]));
+        x_im = x_im | ({20{select[1][c]}} & 20'(x_source[c] >> 20));
+        y_re = y_re | ({16{select[2][c]}} & 16'(y_source[c]));
+        y_im = y_im | ({16{select[3][c]}} & 16'(y_source[c] >> 16));
       end
     end
 
@@ -446,7 +446,7 @@ module jcu_array #(
     always_comb begin
       picked = '0;
       for (int i = 0; i < TAG_DEPTH; i++) begin
-        picked = picked | ({WIDTH{pointer[i]}} & tag_entry[i][LOW +: WIDTH]);
+        picked = picked | ({WIDTH{pointer[i]}} & WIDTH'(tag_entry[i] >> LOW));
       end
     end
 
