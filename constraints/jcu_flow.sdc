@@ -39,6 +39,11 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
+# fanout
+# No register of the correction array may drive more than 24 sinks at sign-off, and timing repair
+# can add loads to an operand copy, so the flow buffers every net above that count.
+set_max_fanout 24 [current_design]
+
 set compute [at_mean_arrival clk]
 
 # visibility input

@@ -1,0 +1,88 @@
+FUNC_SDC ?= constraints/jcu_func.sdc
+VIEWS := $(BUILD_DIR)/views
+OBJECTS := $(BUILD_DIR)/objects
+ECO_DIR := $(BUILD_DIR)/eco
+VIEW_CORNERS := slow typical fast
+
+export FUNC_SDC := $(abspath $(FUNC_SDC))
+
+.PHONY: cts route finish views eco
+cts: $(BUILD_DIR)/5_cts.odb
+route: $(BUILD_DIR)/6_route.odb
+finish: $(BUILD_DIR)/jcu.gds $(REPORTS)/final.png
+views: $(VIEWS)/jcu.lef $(VIEWS)/jcu.v $(VIEWS)/jcu.sdc $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/jcu_$(corner).lib $(VIEWS)/jcu_$(corner).spef)
+eco: $(ECO_DIR)/jcu.gds $(ECO_DIR)/reports/final.png
+
+$(STAMPS)/cts.hash: $(BUILD_DIR)/4_place.odb $(FLOW_SDC) flow/corners.tcl flow/rc.tcl flow/summary.tcl flow/cts.tcl
+$(STAMPS)/route.hash: $(BUILD_DIR)/5_cts.odb $(FLOW_SDC) flow/corners.tcl flow/rc.tcl flow/summary.tcl flow/route.tcl
+$(STAMPS)/finish.hash: $(BUILD_DIR)/6_route.odb $(FLOW_SDC) flow/corners.tcl flow/rc.tcl flow/summary.tcl flow/finish.tcl
+$(STAMPS)/views.hash: $(BUILD_DIR)/7_final.odb $(FUNC_SDC) flow/corners.tcl flow/views.tcl flow/timing_view.tcl
+$(STAMPS)/eco.hash: $(BUILD_DIR)/7_final.odb $(FLOW_SDC) flow/corners.tcl flow/rc.tcl flow/eco.tcl \
+	$(wildcard build/signoff/jcu/parasitics/*.spef)
+
+$(BUILD_DIR)/5_cts.odb: $(STAMPS)/cts.hash
+	@mkdir -p $(REPORTS) $(LOGS)
+	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/5_cts.log
+
+$(BUILD_DIR)/6_route.odb: $(STAMPS)/route.hash
+	@mkdir -p $(REPORTS) $(LOGS)
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/6_route.log
+
+# finish, stream and picture, for the main build and for the ECO alike
+define finish_stage
+	@mkdir -p $(1)/reports $(1)/logs
+	BUILD_DIR=$(1) $(OPENROAD) flow/finish.tcl 2>&1 | tee $(1)/logs/7_finish.log
+endef
+
+define stream_stage
+	klayout -zz -rd layout_def=$(1)/7_final.def -rd layout_gds=$(1)/jcu.gds -r flow/stream.py 2>&1 | tee $(1)/logs/7_stream.log
+endef
+
+define picture_stage
+	klayout -zz -rd layout=$(1)/7_final.def -rd image=$(1)/reports/final.png -r flow/picture.py 2>&1 | tee $(1)/logs/7_picture.log
+endef
+
+$(BUILD_DIR)/7_final.odb: $(STAMPS)/finish.hash
+	$(call finish_stage,$(BUILD_DIR))
+
+$(BUILD_DIR)/7_final.def: $(BUILD_DIR)/7_final.odb
+
+$(BUILD_DIR)/jcu.gds: $(BUILD_DIR)/7_final.def flow/stream.py
+	$(call stream_stage,$(BUILD_DIR))
+
+$(REPORTS)/final.png: $(BUILD_DIR)/7_final.def flow/picture.py
+	$(call picture_stage,$(BUILD_DIR))
+
+# Each timing view is written in a session with its corner alone. With several corners loaded, the
+# fast view takes the slow clock-to-output and hides hold misses at the chip.
+$(OBJECTS)/jcu_model.sdc: $(FUNC_SDC)
+	@mkdir -p $(@D)
+	sed '/set_driving_cell/d' $< > $@
+
+$(VIEWS)/jcu.lef: $(STAMPS)/views.hash
+	@mkdir -p $(VIEWS) $(LOGS)
+	$(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/8_views.log
+
+$(VIEWS)/jcu.v $(VIEWS)/jcu.sdc: $(VIEWS)/jcu.lef
+
+$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/jcu_$(corner).spef): $(VIEWS)/jcu_%.spef: $(VIEWS)/jcu_%.lib
+
+$(VIEWS)/jcu_%.lib: $(STAMPS)/views.hash $(OBJECTS)/jcu_model.sdc
+	@mkdir -p $(VIEWS) $(LOGS)
+	CORNERS=$* MODEL_SDC=$(abspath $(OBJECTS)/jcu_model.sdc) $(OPENROAD) flow/timing_view.tcl 2>&1 | tee $(LOGS)/8_view_$*.log
+
+# ECO on the final database, written to its own build folder and finished there
+$(ECO_DIR)/6_route.odb: $(STAMPS)/eco.hash
+	@mkdir -p $(ECO_DIR)/reports $(ECO_DIR)/logs
+	BUILD_DIR=$(ECO_DIR) ECO_BASE=$(BUILD_DIR)/7_final.odb $(OPENROAD) flow/eco.tcl 2>&1 | tee $(ECO_DIR)/logs/6_eco.log
+
+$(ECO_DIR)/7_final.odb: $(ECO_DIR)/6_route.odb flow/finish.tcl
+	$(call finish_stage,$(ECO_DIR))
+
+$(ECO_DIR)/7_final.def: $(ECO_DIR)/7_final.odb
+
+$(ECO_DIR)/jcu.gds: $(ECO_DIR)/7_final.def flow/stream.py
+	$(call stream_stage,$(ECO_DIR))
+
+$(ECO_DIR)/reports/final.png: $(ECO_DIR)/7_final.def flow/picture.py
+	$(call picture_stage,$(ECO_DIR))

@@ -1,0 +1,1 @@
+/s_axi_bvalid <= 1'b0;/d
