@@ -71,3 +71,4 @@ $(BUILD_DIR)/4_place.odb: $(STAMPS)/place.hash
 	klayout -zz -rd cells=$(BUILD_DIR)/4_place_cells.txt -rd image=$(REPORTS)/4_place.png -r flow/placement_picture.py 2>&1 | tee $(LOGS)/4_picture.log
 
 -include mk/backend.mk
+-include mk/signoff.mk
