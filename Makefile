@@ -35,14 +35,14 @@ OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 synth: $(BUILD_DIR)/1_synth.v $(REPORTS)/synth_cells.txt
 floorplan: $(BUILD_DIR)/2_floorplan.odb $(REPORTS)/synth_cells.txt
 pdn: $(BUILD_DIR)/3_pdn.odb $(REPORTS)/synth_cells.txt
-place: $(BUILD_DIR)/4_place.odb $(REPORTS)/synth_cells.txt
+place: $(BUILD_DIR)/4_place.odb $(REPORTS)/4_place.png $(REPORTS)/synth_cells.txt
 
 # A stage runs again only when the content of its inputs changes. Each hash file
 # is rewritten only when it differs, so its date moves with the content.
 $(STAMPS)/synth.hash: $(RTL_FILES) $(DESIGN_JSON) flow/config.mk $(FLOW_SDC)
 $(STAMPS)/floorplan.hash: $(BUILD_DIR)/1_synth.v $(FLOW_SDC) flow/setup.tcl flow/floorplan.tcl flow/scan_replace.tcl
 $(STAMPS)/pdn.hash: $(BUILD_DIR)/2_floorplan.odb flow/setup.tcl flow/pdn.tcl
-$(STAMPS)/place.hash: $(BUILD_DIR)/3_pdn.odb $(FLOW_SDC) flow/setup.tcl flow/rc.tcl flow/place.tcl flow/scan_stitch.tcl flow/placement_picture.py
+$(STAMPS)/place.hash: $(BUILD_DIR)/3_pdn.odb $(FLOW_SDC) flow/setup.tcl flow/rc.tcl flow/place.tcl flow/scan_stitch.tcl
 
 $(STAMPS)/%.hash: FORCE
 	@mkdir -p $(@D)
@@ -68,6 +68,8 @@ $(BUILD_DIR)/3_pdn.odb: $(STAMPS)/pdn.hash
 
 $(BUILD_DIR)/4_place.odb: $(STAMPS)/place.hash
 	$(OPENROAD) flow/place.tcl 2>&1 | tee $(LOGS)/4_place.log
+
+$(REPORTS)/4_place.png: $(BUILD_DIR)/4_place.odb flow/placement_picture.py
 	klayout -zz -rd cells=$(BUILD_DIR)/4_place_cells.txt -rd image=$(REPORTS)/4_place.png -r flow/placement_picture.py 2>&1 | tee $(LOGS)/4_picture.log
 
 -include mk/backend.mk

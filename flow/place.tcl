@@ -21,8 +21,10 @@ detailed_placement
 optimize_mirroring
 
 # setup repair at SS
+# Legalization after repair took 4 ps from the worst path, so repair aims 10 ps
+# beyond zero.
 estimate_parasitics -placement
-repair_timing -setup -repair_tns 100
+repair_timing -setup -setup_margin 10 -repair_tns 100
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -1,45 +1,42 @@
-import os
-import tempfile
-
 import pya
 
 # the die and the placed cells, one box a line: unit, then the corners in database units
+with open(cells) as listing:
+    boxes = [line.split() for line in listing]
+units = sorted({unit for unit, *corners in boxes})
+
 picture = pya.Layout()
 picture.dbu = 0.001
 canvas = picture.create_cell("jcu")
-layers = {}
-centres = {}
-with open(cells) as listing:
-    for line in listing:
-        unit, *corners = line.split()
-        box = pya.Box(*map(int, corners))
-        if unit not in layers:
-            layers[unit] = picture.layer(len(layers) + 1, 0)
-            centres[unit] = []
+layers = {unit: picture.layer(number + 1, 0) for number, unit in enumerate(units)}
+centres = {unit: [] for unit in units}
+for unit, *corners in boxes:
+    box = pya.Box(*map(int, corners))
+    if unit == "die":
+        outline = [box.p1, pya.Point(box.right, box.bottom), box.p2, pya.Point(box.left, box.top), box.p1]
+        canvas.shapes(layers[unit]).insert(pya.Path(outline, 300))
+    else:
         canvas.shapes(layers[unit]).insert(box)
-        centres[unit].append(box.center())
+    centres[unit].append(box.center())
 
 # unit names at the centre of their cells
 labels = picture.layer(100, 0)
-centres.pop("die")
 for unit, points in centres.items():
-    x = sum(point.x for point in points) // len(points)
-    y = sum(point.y for point in points) // len(points)
-    canvas.shapes(labels).insert(pya.Text(unit, x, y))
+    if unit != "die":
+        x = sum(point.x for point in points) // len(points)
+        y = sum(point.y for point in points) // len(points)
+        canvas.shapes(labels).insert(pya.Text(unit, x, y))
 
-# LayoutView draws only what it has loaded from a file
-drawing = os.path.join(tempfile.mkdtemp(), "placement.gds")
-picture.write(drawing)
 view = pya.LayoutView()
-view.load_layout(drawing, False)
+view.show_layout(picture, False)
 palette = [0xE6194B, 0x3CB44B, 0xFFE119, 0x4363D8, 0xF58231, 0x911EB4, 0x46F0F0,
            0xF032E6, 0xBCF60C, 0xFABEBE, 0x008080, 0xE6BEFF, 0x9A6324, 0xAAFFC3]
-for number, unit in enumerate(layers):
+for number, unit in enumerate(units):
     properties = pya.LayerPropertiesNode()
     properties.source = f"{number + 1}/0"
     properties.name = unit
-    properties.fill_color = 0x000000 if unit == "die" else palette[number % len(palette)]
-    properties.frame_color = 0xFFFFFF if unit == "die" else palette[number % len(palette)]
+    properties.fill_color = 0xFFFFFF if unit == "die" else palette[number % len(palette)]
+    properties.frame_color = properties.fill_color
     properties.dither_pattern = 0
     view.insert_layer(view.end_layers(), properties)
 properties = pya.LayerPropertiesNode()
