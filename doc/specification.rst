@@ -464,11 +464,62 @@ and M6. ``s_axi_aclk`` enters with the AXI4-Lite pins on the north edge. SRAM cl
 the register tree. The first Vt flavour is LVT, which gives the flops and clock buffers. SLVT is
 used only where repair needs it and stays at or below 35% of cells.
 
+Sizes and margins
+~~~~~~~~~~~~~~~~~
+
+The outline follows from the synthesized area. With 8,572 um\ :sup:`2` of standard cells (run 003)
+and 5,618 um\ :sup:`2` of SRAM, the core is 14,190 / 0.54 = 26,278 um\ :sup:`2`, or 205.3 by
+128.3 um, and the die adds a margin of about 1.1 um on each side for the pins and the supply ring.
+
+Each SRAM pair takes two macros of 16.72 um, a channel of 20 um between their pin sides and a
+column of 20 um to the core edge, 73.4 um in all. The channel is wider than the 16 um minimum so
+that the rows between the 2 um macro halos are long enough to carry a tap. Between the pairs
+58.4 um remain for the determinant-reciprocal unit, the register block and the north pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Length used
+     - Pitch
+     - Layers
+   * - West
+     - 154 (``vis_*``)
+     - 124 um
+     - 0.81 um
+     - M4 and M6, alternating
+   * - East
+     - 160 (``cor_*``)
+     - 124 um
+     - 0.78 um
+     - M4 and M6, alternating
+   * - North
+     - 176 (``jm_*``, ``s_axi_*``)
+     - 58.4 um, between the pairs
+     - 0.33 um
+     - M5 and M7, alternating
+   * - South
+     - 35 (``clk``, ``rst_n``, ``scan_*``)
+     - 16 slots
+     - 
+     - M5
+
+Each port budget leaves the rest of the cycle to the logic between the pin and its first or last
+register, less 30 ps of uncertainty and the 5% derate. ``vis_valid`` has 600 ps to reach the load
+enables of the 152-bit input register through a buffer tree, and ``cor_ready`` has 500 ps to reach
+the output register and the buffer pointers. Outputs leave from flops next to their pins, with
+500 ps (``cor_*``), 600 ps (``vis_ready``), 550 ps (``jm_ready``) and 1.0 ns (``s_axi_*``) for the
+clock-to-output delay and the wire. The 20 ps allowed between the arrivals at the two clock ports
+is added to the uncertainty of every path between the clocks, so those paths have 50 ps of setup
+and 28 ps of hold uncertainty.
+
 Size
 ----
 
-The plan estimated about 35,000 cells after synthesis. The first synthesis (run 001 in ``runs/``)
-counted 66,151 cells and 8,921 um\ :sup:`2` of standard cells:
+The plan estimated about 35,000 cells after synthesis. Synthesis of the complete RTL (run 003 in
+``runs/``) counted 60,610 cells and 8,572 um\ :sup:`2` of standard cells, leaving out 5,480 buffers
+on unread constant outputs that the floorplan stage deletes:
 
 .. list-table::
    :header-rows: 1
@@ -480,14 +531,14 @@ counted 66,151 cells and 8,921 um\ :sup:`2` of standard cells:
      - Area (um\ :sup:`2`)
    * - Correction array at ``NUM_CMUL`` = 4
      - 18,000
-     - 40,875
-     - 3,105
-     - 5,237
+     - 35,277
+     - 3,106
+     - 4,879
    * - Determinant-reciprocal unit
      - 7,000
-     - 14,530
+     - 14,587
      - 1,222
-     - 1,812
+     - 1,821
    * - Tables and crossbar
      - 3,000
      - 3,675
@@ -510,9 +561,8 @@ counted 66,151 cells and 8,921 um\ :sup:`2` of standard cells:
      - 210
 
 The array and the determinant-reciprocal unit are about twice the estimate, because ABC maps the
-hand-written carry-save trees for delay into many small ASAP7 cells (the array's 16 real
-multipliers come to about 2,300 cells each). The planned size is therefore corrected to about
-66,000 cells after synthesis and about 75,000 placed with scan, taps, hold buffers, repair and the
-clock tree. ``NUM_CMUL`` stays 4, the only legal value that keeps one direction every 4 cycles
-without idle multipliers. At the corrected size the core comes to about 27,000 um\ :sup:`2`
-(208 by 130 um) by the outline rule.
+hand-written carry-save trees for delay into many small ASAP7 cells (about 2,200 cells for each of
+the array's 16 real multipliers). The planned size is therefore corrected to about 61,000 cells
+after synthesis and about 70,000 placed with scan, taps, hold buffers, repair and the clock tree.
+``NUM_CMUL`` stays 4, the only legal value that keeps one direction every 4 cycles without idle
+multipliers.
