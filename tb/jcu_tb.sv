@@ -204,7 +204,10 @@ module jcu_tb;
     $finish;
   endtask
 
-  longint unsigned random_state [4];
+  // stream 4 fills idle inputs, so the stimulus of streams 0 to 3 does not depend on it
+  localparam int IDLE_STREAM = 4;
+
+  longint unsigned random_state [5];
 
   function automatic int unsigned random32(input int stream);
     longint unsigned x;
@@ -297,6 +300,10 @@ module jcu_tb;
         vis_chan <= vis_items[0].channel;
       end else begin
         vis_valid <= 1'b0;
+        vis_data <= {random32(IDLE_STREAM), random32(IDLE_STREAM), random32(IDLE_STREAM), random32(IDLE_STREAM)};
+        vis_sta_i <= 6'(random32(IDLE_STREAM));
+        vis_sta_j <= 6'(random32(IDLE_STREAM));
+        vis_chan <= 12'(random32(IDLE_STREAM));
       end
     end
   end
@@ -313,6 +320,10 @@ module jcu_tb;
         jm_dir <= jones_beats[0].direction;
       end else begin
         jm_valid <= 1'b0;
+        jm_data <= {random32(IDLE_STREAM), random32(IDLE_STREAM)};
+        jm_last <= 1'(random32(IDLE_STREAM));
+        jm_station <= 6'(random32(IDLE_STREAM));
+        jm_dir <= 3'(random32(IDLE_STREAM));
       end
     end
   end
@@ -1374,6 +1385,14 @@ module jcu_tb;
   int bready_percent = 75;
   int rready_percent = 75;
 
+  // address and data are held only while their valid is high, and are noise otherwise
+  task automatic drive_write_request(input logic [7:0] address, input logic [31:0] data,
+                                     input logic [3:0] strobes);
+    s_axi_awaddr = s_axi_awvalid ? address : 8'(random32(IDLE_STREAM));
+    s_axi_wdata = s_axi_wvalid ? data : random32(IDLE_STREAM);
+    s_axi_wstrb = s_axi_wvalid ? strobes : 4'(random32(IDLE_STREAM));
+  endtask
+
   task automatic axi_write(input logic [7:0] address, input logic [31:0] data, input logic [3:0] strobes,
                            output logic [1:0] response, input int address_delay = 0, input int data_delay = 0);
     bit address_done;
@@ -1385,11 +1404,9 @@ module jcu_tb;
     response = 2'b11;
     axi_write_abandoned = 1'b0;
     after_edge();
-    s_axi_awaddr = address;
-    s_axi_wdata = data;
-    s_axi_wstrb = strobes;
     s_axi_awvalid = address_delay == 0;
     s_axi_wvalid = data_delay == 0;
+    drive_write_request(address, data, strobes);
     s_axi_bready = random_range(3, 0, 99) < bready_percent;
     forever begin
       @(posedge s_axi_aclk);
@@ -1412,6 +1429,7 @@ module jcu_tb;
       after_edge();
       s_axi_awvalid = !address_done && address_delay == 0;
       s_axi_wvalid = !data_done && data_delay == 0;
+      drive_write_request(address, data, strobes);
       s_axi_bready = random_range(3, 0, 99) < bready_percent;
       waited++;
       if (waited > 600)
@@ -1420,6 +1438,7 @@ module jcu_tb;
     after_edge();
     s_axi_awvalid = 1'b0;
     s_axi_wvalid = 1'b0;
+    drive_write_request(address, data, strobes);
     s_axi_bready = 1'b0;
   endtask
 
@@ -1447,6 +1466,7 @@ module jcu_tb;
       end
       after_edge();
       s_axi_arvalid = !address_done;
+      s_axi_araddr = address_done ? 8'(random32(IDLE_STREAM)) : address;
       s_axi_rready = random_range(3, 0, 99) < rready_percent;
       waited++;
       if (waited > 600)
@@ -1454,6 +1474,7 @@ module jcu_tb;
     end
     after_edge();
     s_axi_arvalid = 1'b0;
+    s_axi_araddr = 8'(random32(IDLE_STREAM));
     s_axi_rready = 1'b0;
   endtask
 
@@ -1709,6 +1730,7 @@ module jcu_tb;
   task automatic run_dircount();
     int stations [$];
     int count;
+    int value;
     stations = '{4, 5, 6, 7, 20, 21, 58, 59};
     latency_check = 1'b1;
     load_solution(stations, 8);
@@ -1733,6 +1755,17 @@ module jcu_tb;
       $display("directions %0d: %0d outputs, latency %0d, one every %0d cycles", dirs, output_edges.size(),
                latency_max, SLOT);
     end
+
+    // direction count changed mid-visibility
+    push_traffic(stations, 60, 'h2000);
+    for (int n = 0; n < 16; n++) begin
+      wait_clocks(random_range(0, 4, 40));
+      do
+        value = random_range(0, 0, 7);
+      while (value == ndir_m1);
+      write_register(ADDR_CONTROL, 32'(value));
+    end
+    wait_drained();
     expect_register(ADDR_VISIBILITY_COUNT, 32'(visibilities_accepted));
   endtask
 
@@ -1859,6 +1892,11 @@ module jcu_tb;
     expect_register(ADDR_MATRIX_COUNT, 32'(matrices_written));
     expect_register(ADDR_VISIBILITY_COUNT, 32'(visibilities_accepted));
     expect_register(ADDR_SATURATED_COUNT, 32'(saturated_seen));
+
+    // counters cleared from nonzero values, one byte strobe each
+    for (int a = ADDR_SINGULAR_COUNT; a <= ADDR_MATRIX_COUNT; a += 4)
+      axi_write(8'(a), random32(3), 4'(1 << random_range(3, 0, 3)), response);
+    expect_counters(0, 0, 0, 0, 0);
   endtask
 
   // a swap with traffic running, in one of several Jones stream conditions
@@ -1908,6 +1946,7 @@ module jcu_tb;
     int stations [$];
     logic [31:0] status;
     int swaps;
+    int accepted_before;
     stations = '{2, 3, 16, 17, 40, 41, 60, 61};
     latency_check = 1'b1;
 
@@ -1963,6 +2002,28 @@ module jcu_tb;
       push_matrix(40, 6, random_jones());
       wait_drained();
     end
+
+    // the next solution's first matrix waits at the barrier, with the sets changing in every slot of
+    // an 8-direction visibility, so its write meets the last reads of the old set as early as it can
+    for (int trial = 0; trial < 32; trial++) begin
+      for (int n = 0; n < 6; n++)
+        push_visibility(40, pick('{40, 41}), 900 + n, random_visibility('h2000));
+      accepted_before = visibilities_accepted;
+      while (visibilities_accepted == accepted_before)
+        @(posedge clk);
+      wait_clocks(trial);
+      fork
+        swap_sets();
+        begin
+          while (!swap_pending || jm_ready)
+            @(posedge clk);
+          push_matrix(40 + trial / 2 % 2, 7, random_jones());
+        end
+      join
+      wait_jones_sent();
+      wait_clocks(40);
+    end
+    wait_drained();
 
     // swap requested while a matrix is partly received
     settle_jones();
@@ -2533,7 +2594,7 @@ module jcu_tb;
       test_name = "workload";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
-    for (int k = 0; k < 4; k++)
+    for (int k = 0; k < 5; k++)
       random_state[k] = 64'h9E37_79B9_7F4A_7C15 * longint'(4 * seed + k + 1);
     for (int k = 0; k < TRACKERS; k++)
       tracker_reset(k, 0);
