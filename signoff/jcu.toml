@@ -59,3 +59,13 @@ sources.VSS = [
     ["M9", 100.0, 100.0], ["M9", 150.0, 50.0], ["M9", 150.0, 100.0],
     ["M9", 200.0, 50.0], ["M9", 200.0, 100.0],
 ]
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers only OKAY (00) and SLVERR (10), so bit 0 of each response is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "registers are 32-bit words and bits [1:0] of the address are ignored, as the register map states"
