@@ -69,3 +69,7 @@ reason = "the slave answers only OKAY (00) and SLVERR (10), so bit 0 of each res
 what = "unread_input"
 names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
 reason = "registers are 32-bit words and bits [1:0] of the address are ignored, as the register map states"
+
+[[retimed]]
+registers = ["detinv.r0*"]
+reason = "the seed register r0 takes the seed table's output; its bit 9 is always 1 (seeds lie between 513 and 1020) and synthesis names the other nine bits after the table output seed"
