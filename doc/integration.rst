@@ -44,9 +44,9 @@ inside the block are balanced to within 30 ps of each other at every corner.
 Power
 -----
 
-The supply pins are the M9 straps, VDD at x = 25 + 50i um and VSS at x = 50 + 50i um from the
+The supply pins are the M9 straps, VSS at x = 25 + 50i um and VDD at x = 50 + 50i um from the
 die's west edge. The block's static drop was measured with one feed point at each supply bump of a
-50 um grid, VDD bumps at (25 + 50i, 25 + 50j) um and VSS bumps at (50 + 50i, 50 + 50j) um. The 3%
+50 um grid, VSS bumps at (25 + 50i, 25 + 50j) um and VDD bumps at (50 + 50i, 50 + 50j) um. The 3%
 limit is the block's own share. The drop in the chip's grid above M9 adds to it.
 
 Resets and scan

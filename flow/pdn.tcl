@@ -14,7 +14,7 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
-# The M9 straps lie under the chip's supply bumps, VDD at x = 25 + 50i um and VSS at x = 50 + 50i um
+# The M9 straps lie under the chip's supply bumps, VSS at x = 25 + 50i um and VDD at x = 50 + 50i um
 # of the die, so that each bump lands on a strap of its own net. The offset places the first strap's
 # centre, counted from the core, which starts 1.08 um into the die.
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 23.4 -pitch 50.0 -offset 23.92

@@ -23,8 +23,8 @@ def sites(start):
     return points
 
 
-# VSS bumps sit half a pitch from VDD in both directions
-for net, start in (("VDD", arguments.pitch / 2), ("VSS", arguments.pitch)):
+# VDD bumps sit half a pitch from VSS in both directions
+for net, start in (("VDD", arguments.pitch), ("VSS", arguments.pitch / 2)):
     points = sites(start)
     print(f"sources.{net} = [")
     for row in range(0, len(points), 3):

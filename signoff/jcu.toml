@@ -42,22 +42,22 @@ stage = "layout"
 reason = "the flow swaps every flop for its scan twin and stitches the 16 chains by location after global placement"
 
 # One point for each supply bump over the block, 50 um apart on each rail, with VSS half a pitch
-# from VDD in both directions, on the M9 straps that flow/pdn.tcl lays under them. The list is
+# from VDD in both directions (VSS first), on the M9 straps that flow/pdn.tcl lays under them. The list is
 # written by scripts/bump_sources.py for the 207.414 x 130.410 um die.
 [power]
 workload = "test=workload"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
 sources.VDD = [
+    ["M9", 50.0, 50.0], ["M9", 50.0, 100.0], ["M9", 100.0, 50.0],
+    ["M9", 100.0, 100.0], ["M9", 150.0, 50.0], ["M9", 150.0, 100.0],
+    ["M9", 200.0, 50.0], ["M9", 200.0, 100.0],
+]
+sources.VSS = [
     ["M9", 25.0, 25.0], ["M9", 25.0, 75.0], ["M9", 25.0, 125.0],
     ["M9", 75.0, 25.0], ["M9", 75.0, 75.0], ["M9", 75.0, 125.0],
     ["M9", 125.0, 25.0], ["M9", 125.0, 75.0], ["M9", 125.0, 125.0],
     ["M9", 175.0, 25.0], ["M9", 175.0, 75.0], ["M9", 175.0, 125.0],
-]
-sources.VSS = [
-    ["M9", 50.0, 50.0], ["M9", 50.0, 100.0], ["M9", 100.0, 50.0],
-    ["M9", 100.0, 100.0], ["M9", 150.0, 50.0], ["M9", 150.0, 100.0],
-    ["M9", 200.0, 50.0], ["M9", 200.0, 100.0],
 ]
 
 [[allow]]
