@@ -47,11 +47,30 @@ Each run that decided something has a record beside this table. Slack is the wor
      - 
      - 60,486
      - 9,067
+   * - 004
+     - 02068be
+     - GDS and sign-off (``make signoff``, clean clone, 96 min)
+     - +14.0
+     - 0
+     - −39.7
+     - 0
+     - 0
+     - 66,090 synthesized
+     - 9,798
+
+``runs/signoff.csv`` holds the figures of run 004 as ``signoff run --record`` wrote them.
 
 Open items
 ----------
 
-The mutant check passes its bars with three survivors in run 003:
-``rtl/jcu_tables.sv`` (the wait of a shadow-set write for the tail of old-set reads),
-``rtl/jcu_sequencer.sv`` (a load condition of the direction registers) and
-``rtl/jcu_axi_slave.sv`` (the write data register's load condition).
+The mutant check passed its bars with three survivors in runs 003 and 004. The testbench now
+catches two of them (a load condition of the sequencer's direction registers, and the AXI4-Lite
+write data register's load condition), and a separate run with the new testbench caught 30 of 30
+and 20 of 20. The third, the wait of a shadow-set write for the tail of old-set reads in
+``rtl/jcu_tables.sv``, cannot be reached from the ports at ``NUM_CMUL`` = 4: the earliest write of
+the next solution comes 2 cycles after the last read of the old set, and the mutant check proved
+it equivalent. A second draw of mutants (``--seed 2``) left three survivors that have no test yet:
+``crossbar.c_stage[0]`` stuck at 1, ``sequencer.c_second_loaded`` stuck at 1 and the determinant-
+reciprocal unit's ``~stall`` stuck at 1.
+
+The misses of run 004 are listed in ``signoff/pending``.
