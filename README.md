@@ -9,28 +9,38 @@ station Jones matrices arrive raw from the calibration solver and are inverted o
 
 ![Placed jcu, cells coloured by unit: the four SRAMs in two facing pairs at the north edge, the correction array in the center and the band under them, the determinant-reciprocal unit between the pairs, the output buffer on the east edge](doc/images/jcu_placed.png)
 
-**Status: not signed off.** The trial netlist is placed on the designed floorplan at 1.0 GHz with
-positive setup slack. The first full pass to GDS and sign-off is in progress, and every known miss
-is listed in `signoff/pending`.
+**Status: not signed off.** The first full pass from a clean checkout to GDS ran `signoff` in both
+modes (run 004 at commit 02068be): DRC, LVS, equivalence, gate simulation, crossings, coverage,
+mutants, power and electrical pass, and the misses are hold at FF, clock port skew and clock slew,
+all from the skew of the routed clock tree's gated branches. Each miss stands in `signoff/pending`
+with its figure.
+
+The RTL is frozen from commit bb21387. From there an RTL change needs a reason from a report, a
+review or a failing test. The outline is fixed at 207.414 x 130.410 um (27,048.9 um2), derived in
+the specification.
 
 ## Targets
 
-Figures come from commit 524d92b and its runs in `runs/`, unless the row names another run.
+Figures come from run 004 (`make signoff` on a clean clone of 02068be) unless the row names another
+run. The SRAM has only a typical timing view, so slack on paths through it is an estimate.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput | 250 M matrices/s | 250.0 | bench `workload` |
-| Latency, input to first direction | at most 20 cycles, constant | 18 for every output | bench `dircount`, `workload` |
-| Setup at SS, `clk` / `clk_axi`, placed, ideal clocks | 0 ps | +7.5 / +585.1 ps | 003 |
-| Setup at SS, after the clock tree | 0 ps | −0.2 ps | 002 |
-| Hold at FF, after the clock tree | 0 ps | +5.8 ps | 002 |
-| Insertion delay, `clk` against `clk_axi` | within 30 ps | 7.4 ps | 002 |
-| Outline | 1.6:1, 54% starting utilization | 207.414 x 130.410 um, 53.9% | 003 |
-| SLVT share | at most 35% of cells | 28.7% placed | 003 |
-| Array register fanout | at most 24 sinks | 21 placed, 27 after the tree (fixed in the flow SDC, not yet measured again) | 002 |
-| Static IR drop | at most 3% per rail | not measured yet | |
-| Size | about 50,000 placed cells (estimate) | 60,486 placed, 60,610 after synthesis | 003 |
-| Sign-off, `func` and `shift` | SIGNOFF PASS | not run yet | |
+| Throughput | 250 M matrices/s | 250.0 | 004, bench `workload` |
+| Latency, input to first direction | at most 20 cycles, constant | 18 on every output | 004, bench `dircount`, `workload` |
+| Setup at SS, routed, extracted | 0 ps | +14.0 ps | 004 |
+| Hold at FF, routed, extracted | 0 ps | −39.7 ps (16 endpoints) | 004 |
+| Clock port skew at SS | within 50 ps of the mean | 98 ps (6 of 517 port registers) | 004 |
+| Clock slew at TT | at most 60 ps | 262.9 ps (28 pins) | 004 |
+| Insertion delay, `clk` against `clk_axi` | within 30 ps | 36.6 ps | 004 |
+| Outline | 1.6:1, 54% starting utilization | 207.414 x 130.410 um, 53.9% | 004 |
+| SLVT share | at most 35% of cells | 26.5% | 004 |
+| Array register fanout | at most 24 sinks, clones equivalent | 20, 548 copies proved | 004 |
+| Static IR drop | at most 3% per rail | not computed: feed points missed the straps, corrected | 004 |
+| Power, workload at 1 GHz | | 48.5 mW (estimate, typical-only SRAM view) | 004 |
+| Size | about 50,000 placed cells (estimate) | 66,090 after synthesis (60,610 without unread buffers) | 004 |
+| DRC, LVS | no marker beyond a stock block's | pass | 004 |
+| Sign-off, `func` and `shift` | SIGNOFF PASS | SIGNOFF FAIL, misses in `signoff/pending` | 004 |
 
 The planned size was corrected from the first synthesis, as the specification explains.
 
