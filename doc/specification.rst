@@ -16,6 +16,9 @@ What is seen at the ports and registers is specified in the interface specificat
 (``doc/interface.rst``). This document describes how the unit produces it. The reference model
 in ``model/jcu_model_pkg.sv`` implements every number format below bit-exactly.
 
+The RTL is frozen. From commit bb21387 on, an RTL change needs a reason from a report, a review or
+a failing test, and the outline is fixed at 207.414 by 130.410 um (core 205.254 by 128.250 um).
+
 Units
 -----
 

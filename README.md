@@ -7,7 +7,7 @@ station Jones matrices arrive raw from the calibration solver and are inverted o
 256x128 SRAM tables, an active and a shadow set. The block is a flat ASAP7 hard macro closed at
 1.0 GHz at SS (0.63 V, 100 C), and the correlator chip carries 16 copies.
 
-![Placed jcu, cells coloured by unit: the four SRAMs in two facing pairs at the north edge, the correction array in the center and the band under them, the determinant-reciprocal unit between the pairs, the output buffer on the east edge](doc/images/jcu_placed.png)
+![Placed jcu at commit 524d92b, cells coloured by unit: the four SRAMs in two facing pairs at the north edge, the correction array in the center and the band under them, the determinant-reciprocal unit between the pairs, the output buffer on the east edge](doc/images/jcu_placed.png)
 
 **Status: not signed off.** The first full pass from a clean checkout to GDS ran `signoff` in both
 modes (run 004 at commit 02068be): DRC, LVS, equivalence, gate simulation, crossings, coverage,
@@ -36,7 +36,7 @@ run. The SRAM has only a typical timing view, so slack on paths through it is an
 | Outline | 1.6:1, 54% starting utilization | 207.414 x 130.410 um, 53.9% | 004 |
 | SLVT share | at most 35% of cells | 26.5% | 004 |
 | Array register fanout | at most 24 sinks, clones equivalent | 20, 548 copies proved | 004 |
-| Static IR drop | at most 3% per rail | not computed: feed points missed the straps, corrected | 004 |
+| Static IR drop | at most 3% per rail | VDD 4.04%, VSS 3.54% with the feed points moved onto the straps (estimate, 2 mW an SRAM) | 004 |
 | Power, workload at 1 GHz | | 48.5 mW (estimate, typical-only SRAM view) | 004 |
 | Size | about 50,000 placed cells (estimate) | 66,090 after synthesis (60,610 without unread buffers) | 004 |
 | DRC, LVS | no marker beyond a stock block's | pass | 004 |
