@@ -64,8 +64,17 @@ Diagnosis and fixes:
 - **structure**: bit 0 of both AXI4-Lite responses is constant and address bits [1:0] are
   unread, as the register map intends. Now listed under ``[[allow]]``. Not re-run.
 - **ir**: the bump points lay 0.8 um off the M9 strap centres, because pdngen's offset counts to
-  the strap centre. ``flow/pdn.tcl`` is corrected. Not re-run. With the points moved onto the
-  straps of this layout the drop is given in the next section.
+  the strap centre, and the ground strap comes first. ``flow/pdn.tcl`` and the bump list are
+  corrected. Not re-run. With the points moved onto the straps of this layout (a run of
+  ``power`` and ``ir`` alone, with a copy of the configuration), the drop misses the 3% limit:
+
+  ::
+
+      fail drop/VDD: 3.998 % (at most 3), 28 mV at clkbuf_leaf_7_clk_regs (9.396, 32.13)
+      fail drop/VSS: 3.3007 % (at most 3), 23.1 mV at clkbuf_5_10__f_clk_regs (40.392, 75.06)
+
+  Each rail has one M9 strap every 50 um, and each bump feeds it at a single point. Straps at half
+  the pitch, and feed points along the length of strap under each bump pad, are the next step.
 - **record**: no ``runs/signoff.csv`` existed. Recorded from this layout with ``--record``.
 
 Project checks

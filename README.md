@@ -36,7 +36,7 @@ run. The SRAM has only a typical timing view, so slack on paths through it is an
 | Outline | 1.6:1, 54% starting utilization | 207.414 x 130.410 um, 53.9% | 004 |
 | SLVT share | at most 35% of cells | 26.5% | 004 |
 | Array register fanout | at most 24 sinks, clones equivalent | 20, 548 copies proved | 004 |
-| Static IR drop | at most 3% per rail | VDD 4.04%, VSS 3.54% with the feed points moved onto the straps (estimate, 2 mW an SRAM) | 004 |
+| Static IR drop | at most 3% per rail | VDD 4.00%, VSS 3.30%, with one feed point a bump moved onto the straps (estimate, 2 mW an SRAM) | 004 |
 | Power, workload at 1 GHz | | 48.5 mW (estimate, typical-only SRAM view) | 004 |
 | Size | about 50,000 placed cells (estimate) | 66,090 after synthesis (60,610 without unread buffers) | 004 |
 | DRC, LVS | no marker beyond a stock block's | pass | 004 |
