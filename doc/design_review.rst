@@ -25,7 +25,7 @@ First review
      - serious
      - inv(J\ :sub:`j,d`) is read six cycles after inv(J\ :sub:`i,d`), in the third cycle of the
        next slot. Each table is read only in slot cycles 0 and 2.
-     - Bench runs ``workload`` and ``directions``, bit-exact, distinct inverses per direction
+     - Bench runs ``workload`` and ``dircount``, bit-exact, distinct inverses per direction
    * - DR-2
      - The conjugate transpose taken as a flip of the cross terms computes T · conj(C) instead of
        T · C\ :sup:`H`. With V = 0.5 I, inv(J\ :sub:`i`) = I, inv(J\ :sub:`j`) = [[1, 0.5], [0, 1]]
@@ -33,7 +33,7 @@ First review
      - serious
      - The indexed formula O[m][n] = Σ\ :sub:`k` T[m][k] · conj(C[n][k]) and the sign pattern of
        t · conj(c) are in the specification and the model.
-     - Bench run ``arithmetic`` with values typed in as numbers, and the model self-test
+     - Bench run ``arith`` with values typed in as numbers, and the model self-test
    * - DR-3
      - One direction at full rate with a swap pending: the last read before the swap returned
        after it and was taken from the new set.
@@ -52,7 +52,7 @@ First review
      - serious
      - A loaded bit for each set, and zero inverses with the flag while the set is not loaded.
        Extended by R2-5.
-     - Bench run ``resets``: traffic right after each reset, before and after the first swap
+     - Bench run ``reset``: traffic right after each reset, before and after the first swap
    * - DR-6
      - Singular and framing events are single ``clk`` cycles, and counters in the ``clk_axi``
        domain lose half of them.
@@ -64,7 +64,7 @@ First review
        or 5 (a fifth of the multipliers idle).
      - serious
      - ``NUM_CMUL`` stays 4. If the count is off the estimate, the planned size is corrected.
-     - First synthesis report by unit, and the figure ``matrix_rate_msps``
+     - First synthesis report by unit (runs 001 and 003), and the figure ``matrix_rate_msps``
    * - DR-8
      - The channel read register was missing from the latency budget.
      - minor
@@ -75,12 +75,12 @@ First review
        after scan and repair.
      - minor
      - SRAM pairs in the north-west and north-east, the array in the center and the band.
-     - Trial placement: congestion, density and layout picture in ``runs/``
+     - Trial placement, runs 001 and 003: no overflow in the congestion estimate, layout picture in the README
    * - DR-10
      - 16 chains balanced to one flop cannot each stay inside one clock domain.
      - minor
      - 15 chains on ``clk`` balanced to one flop, one on ``clk_axi``.
-     - Scan shift simulation and the floorplan and scan check in CI
+     - ``scripts/scan_shift.sh`` on the final netlist (run 004) and the floorplan and scan check in CI
    * - DR-11
      - On the first edge after ``scan_en`` falls, the write path can write a shifted word into a
        table.
@@ -92,7 +92,7 @@ First review
        the chip.
      - minor
      - Drop is measured from supply bumps at the pitch that the specification states.
-     - Sign-off ``ir`` with ``power.sources`` at the bump positions
+     - Sign-off ``ir`` with ``power.sources`` at the bump positions, run 004 (open in ``signoff/pending``)
 
 Second review
 -------------
@@ -133,11 +133,11 @@ Second review
      - serious
      - The arrivals may differ by at most 20 ps. The figure is added to setup and hold
        uncertainty between the clocks and handed to integration.
-     - Sign-off timing in ``func`` with the constraint in ``constraints/``
+     - Sign-off timing in ``func``, run 004, with the constraint in ``constraints/jcu_func.sdc``
    * - R2-5
      - A matrix dropped by a framing error leaves its table word unwritten, and the swap marks the
        whole set as loaded, so power-up contents are used without a flag.
      - serious
      - After each compute reset the tables are cleared to zero in 256 cycles, with ``jm_ready``
        low and swaps held. An unwritten word reads as a zeroed inverse and is flagged.
-     - Bench runs ``framing`` and ``resets``
+     - Bench runs ``framing`` and ``reset``
