@@ -141,3 +141,19 @@ Second review
      - After each compute reset the tables are cleared to zero in 256 cycles, with ``jm_ready``
        low and swaps held. An unwritten word reads as a zeroed inverse and is flagged.
      - Bench runs ``framing`` and ``reset``
+
+Limits of the coverage
+----------------------
+
+- DR-11: the ``scan`` run shows from the ports that the active set's outputs are unchanged and that
+  Jones matrices sent right after ``scan_en`` falls are written correctly. It cannot see a table
+  write directly. Under mux-D scan the two-cycle block rests on flops that are themselves in the
+  chains, so after a shift their first functional values are the shifted bits. The block therefore
+  holds in the RTL, and in the netlist only for the cycles that follow, which is one reason the
+  tables are defined as undefined after a scan session.
+- R2-1 and R2-3: the write arbitration against the tail of old-set reads cannot be reached from the
+  ports at ``NUM_CMUL`` = 4, because the earliest write of the next solution comes 2 cycles after
+  the last read of the old set. The bench runs the tightest alignment and would fail if the
+  determinant-reciprocal unit became faster.
+- R2-4: the 20 ps allowance is in the constraints, but no sign-off limit holds it, so only the SDC
+  review and the timing report show it.
