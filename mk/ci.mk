@@ -2,7 +2,7 @@
 ci_default_goal := $(.DEFAULT_GOAL)
 
 CI_DIR ?= build/ci
-CI_CHECKS ?= lock,design,bench,mutants
+CI_CHECKS ?= lock,design,bench,mutants,coverage
 CI_FLOORPLAN_DB ?= $(BUILD_DIR)/2_floorplan.odb
 CI_PLACED_DB ?= $(BUILD_DIR)/4_place.odb
 CI_SETTINGS ?= flow/*.tcl

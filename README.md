@@ -52,7 +52,7 @@ OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout, and the s
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: sign-off checks lock, design, bench and mutants, the unit and script tests, the flow through placement, the early sign-off and the floorplan and scan check (about 17 minutes) |
+| `make ci` | The test command: sign-off checks lock, design, bench, mutants and coverage, the unit and script tests, the flow through placement, the early sign-off and the floorplan and scan check (about 17 minutes) |
 | `make synth`, `floorplan`, `pdn`, `place` | The flow through placement, into `build/jcu/` |
 | `make cts`, `route`, `finish`, `views` | Clock tree, routing, GDS and the hand-off views |
 | `make signoff` | Rebuilds everything and runs `signoff` and the project's own checks |
