@@ -72,3 +72,8 @@ min = 250
 [[goal]]
 figure = "bench_latency_cycles"
 max = 20
+
+[[goal]]
+figure = "die_area_um2"
+min = 27048
+max = 27050
