@@ -41,23 +41,75 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps every flop for its scan twin and stitches the 16 chains by location after global placement"
 
-# One point for each supply bump over the block, 50 um apart on each rail, with VSS half a pitch
-# from VDD in both directions (VSS first), on the M9 straps that flow/pdn.tcl lays under them. The list is
-# written by scripts/bump_sources.py for the 207.414 x 130.410 um die.
+# The chip's supply bumps are 16 um pads, 50 um apart on each rail, with VSS half a pitch from VDD in
+# both directions, each over an M9 strap of its own net that flow/pdn.tcl lays under it. A pad feeds
+# its strap along its length, given as points 2 um apart. The list is written by
+# scripts/bump_sources.py for the 207.414 x 130.410 um die.
 [power]
 workload = "test=workload"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
 sources.VDD = [
-    ["M9", 50.0, 50.0], ["M9", 50.0, 100.0], ["M9", 100.0, 50.0],
-    ["M9", 100.0, 100.0], ["M9", 150.0, 50.0], ["M9", 150.0, 100.0],
-    ["M9", 200.0, 50.0], ["M9", 200.0, 100.0],
+    ["M9", 50.0, 42.0], ["M9", 50.0, 44.0], ["M9", 50.0, 46.0],
+    ["M9", 50.0, 48.0], ["M9", 50.0, 50.0], ["M9", 50.0, 52.0],
+    ["M9", 50.0, 54.0], ["M9", 50.0, 56.0], ["M9", 50.0, 58.0],
+    ["M9", 50.0, 92.0], ["M9", 50.0, 94.0], ["M9", 50.0, 96.0],
+    ["M9", 50.0, 98.0], ["M9", 50.0, 100.0], ["M9", 50.0, 102.0],
+    ["M9", 50.0, 104.0], ["M9", 50.0, 106.0], ["M9", 50.0, 108.0],
+    ["M9", 100.0, 42.0], ["M9", 100.0, 44.0], ["M9", 100.0, 46.0],
+    ["M9", 100.0, 48.0], ["M9", 100.0, 50.0], ["M9", 100.0, 52.0],
+    ["M9", 100.0, 54.0], ["M9", 100.0, 56.0], ["M9", 100.0, 58.0],
+    ["M9", 100.0, 92.0], ["M9", 100.0, 94.0], ["M9", 100.0, 96.0],
+    ["M9", 100.0, 98.0], ["M9", 100.0, 100.0], ["M9", 100.0, 102.0],
+    ["M9", 100.0, 104.0], ["M9", 100.0, 106.0], ["M9", 100.0, 108.0],
+    ["M9", 150.0, 42.0], ["M9", 150.0, 44.0], ["M9", 150.0, 46.0],
+    ["M9", 150.0, 48.0], ["M9", 150.0, 50.0], ["M9", 150.0, 52.0],
+    ["M9", 150.0, 54.0], ["M9", 150.0, 56.0], ["M9", 150.0, 58.0],
+    ["M9", 150.0, 92.0], ["M9", 150.0, 94.0], ["M9", 150.0, 96.0],
+    ["M9", 150.0, 98.0], ["M9", 150.0, 100.0], ["M9", 150.0, 102.0],
+    ["M9", 150.0, 104.0], ["M9", 150.0, 106.0], ["M9", 150.0, 108.0],
+    ["M9", 200.0, 42.0], ["M9", 200.0, 44.0], ["M9", 200.0, 46.0],
+    ["M9", 200.0, 48.0], ["M9", 200.0, 50.0], ["M9", 200.0, 52.0],
+    ["M9", 200.0, 54.0], ["M9", 200.0, 56.0], ["M9", 200.0, 58.0],
+    ["M9", 200.0, 92.0], ["M9", 200.0, 94.0], ["M9", 200.0, 96.0],
+    ["M9", 200.0, 98.0], ["M9", 200.0, 100.0], ["M9", 200.0, 102.0],
+    ["M9", 200.0, 104.0], ["M9", 200.0, 106.0], ["M9", 200.0, 108.0],
 ]
 sources.VSS = [
-    ["M9", 25.0, 25.0], ["M9", 25.0, 75.0], ["M9", 25.0, 125.0],
-    ["M9", 75.0, 25.0], ["M9", 75.0, 75.0], ["M9", 75.0, 125.0],
-    ["M9", 125.0, 25.0], ["M9", 125.0, 75.0], ["M9", 125.0, 125.0],
-    ["M9", 175.0, 25.0], ["M9", 175.0, 75.0], ["M9", 175.0, 125.0],
+    ["M9", 25.0, 17.0], ["M9", 25.0, 19.0], ["M9", 25.0, 21.0],
+    ["M9", 25.0, 23.0], ["M9", 25.0, 25.0], ["M9", 25.0, 27.0],
+    ["M9", 25.0, 29.0], ["M9", 25.0, 31.0], ["M9", 25.0, 33.0],
+    ["M9", 25.0, 67.0], ["M9", 25.0, 69.0], ["M9", 25.0, 71.0],
+    ["M9", 25.0, 73.0], ["M9", 25.0, 75.0], ["M9", 25.0, 77.0],
+    ["M9", 25.0, 79.0], ["M9", 25.0, 81.0], ["M9", 25.0, 83.0],
+    ["M9", 25.0, 117.0], ["M9", 25.0, 119.0], ["M9", 25.0, 121.0],
+    ["M9", 25.0, 123.0], ["M9", 25.0, 125.0], ["M9", 25.0, 127.0],
+    ["M9", 25.0, 129.0], ["M9", 75.0, 17.0], ["M9", 75.0, 19.0],
+    ["M9", 75.0, 21.0], ["M9", 75.0, 23.0], ["M9", 75.0, 25.0],
+    ["M9", 75.0, 27.0], ["M9", 75.0, 29.0], ["M9", 75.0, 31.0],
+    ["M9", 75.0, 33.0], ["M9", 75.0, 67.0], ["M9", 75.0, 69.0],
+    ["M9", 75.0, 71.0], ["M9", 75.0, 73.0], ["M9", 75.0, 75.0],
+    ["M9", 75.0, 77.0], ["M9", 75.0, 79.0], ["M9", 75.0, 81.0],
+    ["M9", 75.0, 83.0], ["M9", 75.0, 117.0], ["M9", 75.0, 119.0],
+    ["M9", 75.0, 121.0], ["M9", 75.0, 123.0], ["M9", 75.0, 125.0],
+    ["M9", 75.0, 127.0], ["M9", 75.0, 129.0], ["M9", 125.0, 17.0],
+    ["M9", 125.0, 19.0], ["M9", 125.0, 21.0], ["M9", 125.0, 23.0],
+    ["M9", 125.0, 25.0], ["M9", 125.0, 27.0], ["M9", 125.0, 29.0],
+    ["M9", 125.0, 31.0], ["M9", 125.0, 33.0], ["M9", 125.0, 67.0],
+    ["M9", 125.0, 69.0], ["M9", 125.0, 71.0], ["M9", 125.0, 73.0],
+    ["M9", 125.0, 75.0], ["M9", 125.0, 77.0], ["M9", 125.0, 79.0],
+    ["M9", 125.0, 81.0], ["M9", 125.0, 83.0], ["M9", 125.0, 117.0],
+    ["M9", 125.0, 119.0], ["M9", 125.0, 121.0], ["M9", 125.0, 123.0],
+    ["M9", 125.0, 125.0], ["M9", 125.0, 127.0], ["M9", 125.0, 129.0],
+    ["M9", 175.0, 17.0], ["M9", 175.0, 19.0], ["M9", 175.0, 21.0],
+    ["M9", 175.0, 23.0], ["M9", 175.0, 25.0], ["M9", 175.0, 27.0],
+    ["M9", 175.0, 29.0], ["M9", 175.0, 31.0], ["M9", 175.0, 33.0],
+    ["M9", 175.0, 67.0], ["M9", 175.0, 69.0], ["M9", 175.0, 71.0],
+    ["M9", 175.0, 73.0], ["M9", 175.0, 75.0], ["M9", 175.0, 77.0],
+    ["M9", 175.0, 79.0], ["M9", 175.0, 81.0], ["M9", 175.0, 83.0],
+    ["M9", 175.0, 117.0], ["M9", 175.0, 119.0], ["M9", 175.0, 121.0],
+    ["M9", 175.0, 123.0], ["M9", 175.0, 125.0], ["M9", 175.0, 127.0],
+    ["M9", 175.0, 129.0],
 ]
 
 [[allow]]
