@@ -8,7 +8,7 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* *_ASAP7_75t_R}
 set block [ord::get_db_block]
 
 # clock wires on M5 and M6
-# The platform estimates clock wires at the average of all layers, over twice the resistance of M5.
+# The platform estimates clock wires at 51 ohm/um, and M5 has 19.
 set_routing_layers -signal M2-M7 -clock M5-M6
 set_wire_rc -clock -layer M5
 
@@ -33,6 +33,176 @@ clock_tree_synthesis \
   -sink_clustering_enable \
   -dont_use_dummy_load \
   -repair_clock_nets
+
+# clock wires off the SRAMs
+# The tree builder sets branch points by geometry. One that falls on an SRAM is pushed to the
+# macro's far edge, away from its registers, and a branch across an SRAM is routed round it when
+# M6 over the macro is full of its buses. Both cost up to 220 ps of slew and 100 ps of skew.
+# A leaf buffer across an SRAM from the median of its registers is moved there, and a buffer whose
+# driver stands across an SRAM is fed from the nearest driver on its own side that has the same
+# level and clock gate and an arrival within 15 ps.
+proc inst_center { inst } {
+  set box [$inst getBBox]
+  return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+}
+
+proc median { values } {
+  set values [lsort -integer $values]
+  set middle [expr { [llength $values] / 2 }]
+  if { [llength $values] % 2 } {
+    return [lindex $values $middle]
+  }
+  return [expr { ([lindex $values [expr { $middle - 1 }]] + [lindex $values $middle]) / 2 }]
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set macro_boxes {}
+set macro_halos {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    lappend macro_halos [list [expr { [$box xMin] - 3 * $dbu }] [expr { [$box yMin] - 3 * $dbu }] \
+      [expr { [$box xMax] + 3 * $dbu }] [expr { [$box yMax] + 3 * $dbu }]]
+  }
+}
+
+proc across_macro { from to } {
+  global macro_boxes
+  lassign $from x1 y1
+  lassign $to x2 y2
+  foreach box $macro_boxes {
+    lassign $box x_min y_min x_max y_max
+    if { [expr { min($x1, $x2) }] < $x_min && [expr { max($x1, $x2) }] > $x_max
+         && [expr { max($y1, $y2) }] > $y_min && [expr { min($y1, $y2) }] < $y_max } {
+      return 1
+    }
+  }
+  return 0
+}
+
+# levels and clock gates of the tree buffers
+set tree {}
+set nets [list [list [[$block findBTerm clk] getNet] 0 root]]
+while { [llength $nets] } {
+  set nets [lassign $nets entry]
+  lassign $entry net level gate
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if { [string match BUF* $master] } {
+      set branch [expr { $gate eq "root" ? "root/[$inst getName]" : $gate }]
+      dict set tree $inst [list $level $branch]
+      lappend nets [list [[$inst findITerm Y] getNet] [expr { $level + 1 }] $branch]
+    } elseif { [string match ICG* $master] } {
+      lappend nets [list [[$inst findITerm GCLK] getNet] [expr { $level + 1 }] [$inst getName]]
+    }
+  }
+}
+
+# leaves beside their registers
+set moved 0
+dict for {buffer entry} $tree {
+  set xs {}
+  set ys {}
+  set leaf 1
+  foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if { ![$master isSequential] || [string match ICG* [$master getName]] } {
+      set leaf 0
+      break
+    }
+    lassign [inst_center [$iterm getInst]] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if { !$leaf || ![llength $xs] } {
+    continue
+  }
+  set x [median $xs]
+  set y [median $ys]
+  lassign [inst_center $buffer] buffer_x buffer_y
+  if { ![across_macro [list $buffer_x $buffer_y] [list $x $y]] } {
+    continue
+  }
+  foreach box $macro_halos {
+    lassign $box x_min y_min x_max y_max
+    if { $x > $x_min && $x < $x_max && $y > $y_min && $y < $y_max } {
+      set x [expr { $x - $x_min < $x_max - $x ? $x_min - $dbu : $x_max + $dbu }]
+    }
+  }
+  set master [$buffer getMaster]
+  $buffer setLocation [expr { $x - [$master getWidth] / 2 }] [expr { $y - [$master getHeight] / 2 }]
+  puts [format "%s moved %.1f um to its registers" [$buffer getName] \
+    [expr { double(abs($x - $buffer_x) + abs($y - $buffer_y)) / $dbu }]]
+  incr moved
+}
+
+# branches across the SRAMs
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set fed 0
+dict for {buffer entry} $tree {
+  if { ![dict exists $tree $buffer] } {
+    continue
+  }
+  lassign $entry level gate
+  set input [[$buffer findITerm A] getNet]
+  set driver ""
+  foreach iterm [$input getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driver [$iterm getInst]
+    }
+  }
+  if { $driver eq "" || ![dict exists $tree $driver] } {
+    continue
+  }
+  set here [inst_center $buffer]
+  if { ![across_macro [inst_center $driver] $here] } {
+    continue
+  }
+  set arrival [get_property [get_pins [$driver getName]/Y] arrival_max_rise]
+  set best ""
+  dict for {candidate candidate_entry} $tree {
+    if { $candidate_entry ne [list [expr { $level - 1 }] $gate] || $candidate eq $driver
+         || abs([get_property [get_pins [$candidate getName]/Y] arrival_max_rise] - $arrival) > 15 } {
+      continue
+    }
+    set there [inst_center $candidate]
+    if { [across_macro $there $here] } {
+      continue
+    }
+    set distance [expr { abs([lindex $there 0] - [lindex $here 0]) + abs([lindex $there 1] - [lindex $here 1]) }]
+    if { $best eq "" || $distance < $best } {
+      set best $distance
+      set nearest $candidate
+    }
+  }
+  if { $best eq "" } {
+    puts "[$buffer getName] stays across an SRAM from [$driver getName]: no driver like it on its side"
+    continue
+  }
+  set iterm [$buffer findITerm A]
+  $iterm disconnect
+  $iterm connect [[$nearest findITerm Y] getNet]
+  puts [format "%s fed from %s, %.1f um away, in place of %s" [$buffer getName] [$nearest getName] \
+    [expr { double($best) / $dbu }] [$driver getName]]
+  incr fed
+  set old_net [[$driver findITerm Y] getNet]
+  if { [llength [$old_net getITerms]] == 1 } {
+    puts "[$driver getName] drives nothing more and is removed"
+    dict unset tree $driver
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $old_net
+  }
+}
+puts "$moved leaf buffers moved, $fed buffers fed from their own side of the SRAMs"
 
 # SRAM clock pins on the register tree
 # Each SRAM gets a leaf buffer of its own beside its clock pin, fed from the net that feeds the
@@ -103,7 +273,12 @@ estimate_parasitics -placement
 
 # tree balance
 # The paths between clk and clk_axi are timed as synchronous, so the mean arrivals of the two trees
-# must stay within 30 ps. The shorter tree gets buffers at its root until they are within 12 ps.
+# must stay within 30 ps. They are compared with clock wires of 0.12 fF/um, the capacitance that the
+# extracted tree shows. At the 0.17 fF/um of M5 the clk tree reads 40 ps slower than extracted, while
+# the buffer chain at the clk_axi root hardly moves. The shorter tree gets buffers at its root until
+# the two are within 12 ps.
+set_wire_rc -clock -resistance 1.93005E-02 -capacitance 0.12
+estimate_parasitics -placement
 for { set step 0 } { $step < 20 } { incr step } {
   set difference [expr { [mean_clock_arrival clk slow] - [mean_clock_arrival clk_axi slow] }]
   puts [format "clk minus clk_axi at slow: %.1f ps" $difference]
@@ -121,7 +296,10 @@ for { set step 0 } { $step < 20 } { incr step } {
 if { $step == 20 } {
   error "clock trees not balanced after 20 buffers"
 }
+set_wire_rc -clock -layer M5
 detailed_placement
+
+source flow/scan_reorder.tcl
 
 # constraints against the built tree
 set ::clock_tree_built 1

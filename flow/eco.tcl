@@ -1,36 +1,90 @@
 read_db $::env(ECO_BASE)
 source flow/corners.tcl
 source flow/rc.tcl
+source flow/summary.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* *_ASAP7_75t_R}
 
 set reports $build/reports
 file mkdir $reports
 set block [ord::get_db_block]
 
-# parasitics
-# Sign-off's own extraction is preferred, since the repair then sees the slack that sign-off reports.
-# Without it the flow's extraction of the base database serves.
-set signoff_parasitics build/signoff/jcu/parasitics
+# extracted parasitics
 foreach corner $corners {
-  set spef $signoff_parasitics/[dict get {slow SS typical TT fast FF} $corner].spef
-  if { ![file exists $spef] } {
-    set spef [file rootname $::env(ECO_BASE)].spef
-  }
+  set spef [dict get $::env(ECO_PARASITICS) $corner]
   puts "$corner parasitics from $spef"
   read_spef -corner $corner $spef
 }
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
-set_routing_layers -signal M2-M7 -clock M5-M6
+set_routing_layers -signal M2-M7 -clock M5-M7
 
-# cells before the change
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
+set touched {}
 
 remove_fillers
 global_route -start_incremental
+
+# tree balance
+# The tree was balanced on estimated wires. Against the extracted ones the buffer chain at the
+# clk_axi root is shortened or lengthened when the two trees are more than 12 ps apart.
+proc rise_arrival { pin } {
+  set vertex [lindex [[sta::find_pin $pin] vertices] 0]
+  return [sta::time_sta_ui [[sta::vertex_worst_arrival_path_rf $vertex rise max] arrival]]
+}
+
+set port_net [[$block findBTerm s_axi_aclk] getNet]
+set chain {}
+set net $port_net
+while { 1 } {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isOutputSignal] } {
+      lappend loads [$iterm getInst]
+    }
+  }
+  if { [llength $loads] != 1 || ![string match clock_balance_* [[lindex $loads 0] getName]] } {
+    break
+  }
+  lappend chain [lindex $loads 0]
+  set net [[[lindex $loads 0] findITerm Y] getNet]
+}
+
+set difference [expr { [mean_clock_arrival clk slow] - [mean_clock_arrival clk_axi slow] }]
+puts [format "clk minus clk_axi at slow: %.1f ps, %d buffers at the clk_axi root" $difference [llength $chain]]
+if { abs($difference) > 12 && [llength $chain] } {
+  set delay [expr { ([rise_arrival [[lindex $chain end] getName]/Y] - [rise_arrival s_axi_aclk]) / [llength $chain] }]
+  set count [expr { round(abs($difference) / $delay) }]
+  if { $difference < 0 } {
+    foreach buffer [lrange $chain 0 [expr { $count - 1 }]] {
+      set output [[$buffer findITerm Y] getNet]
+      set loads {}
+      foreach iterm [$output getITerms] {
+        if { ![$iterm isOutputSignal] } {
+          lappend loads $iterm
+        }
+      }
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $output
+      foreach iterm $loads {
+        $iterm connect $port_net
+      }
+    }
+  } else {
+    set box [[lindex $chain 0] getBBox]
+    set location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
+    for { set step 0 } { $step < $count } { incr step } {
+      set buffer_name clock_balance_s_axi_aclk_eco_$step
+      insert_buffer -net [get_nets [$port_net getName]] -buffer_cell BUFx4_ASAP7_75t_L -location $location \
+        -buffer_name $buffer_name -net_name $buffer_name
+    }
+  }
+  dict set touched [$port_net getName] $port_net
+  puts [format "%s %d buffers of %.1f ps at the clk_axi root" [expr { $difference < 0 ? "removed" : "added" }] \
+    $count $delay]
+}
 
 # repair
 repair_timing -setup -repair_tns 100 -verbose
@@ -40,8 +94,8 @@ repair_timing -hold -hold_margin 6 -verbose
 # Only new and resized cells may move, so every other cell is locked around the legalizer.
 set locked {}
 foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { [dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+  set inst_name [$inst getName]
+  if { [dict exists $before $inst_name] && [lindex [dict get $before $inst_name] 0] eq [[$inst getMaster] getName]
        && [$inst getPlacementStatus] eq "PLACED" } {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
@@ -55,12 +109,11 @@ foreach inst $locked {
 # wires of touched nets
 set added 0
 set changed 0
-set touched {}
 foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { ![dict exists $before $name] } {
+  set inst_name [$inst getName]
+  if { ![dict exists $before $inst_name] } {
     incr added
-  } elseif { [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]] } {
+  } elseif { [dict get $before $inst_name] ne [list [[$inst getMaster] getName] [$inst getLocation]] } {
     incr changed
   } else {
     continue
@@ -72,19 +125,21 @@ foreach inst [$block getInsts] {
     }
   }
 }
-dict for {name net} $touched {
+dict for {net_name net} $touched {
   set wire [$net getWire]
   if { $wire ne "NULL" } {
     odb::dbWire_destroy $wire
   }
 }
-puts "eco: $added cells added, $changed resized or moved, [dict size $touched] nets to reroute"
+puts "eco: $added cells added, $changed resized or moved, [dict size $touched] nets to route again"
 global_route -end_incremental
 
 # fill ahead of the detailed route
+# The gaps are filled without decap cells. Their M1 obstructions land under wires of nets that
+# keep their routes, and the router left 710 such spacing violations in place.
 set fill {}
 foreach vt {L SL} {
-  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+  foreach cell {FILLER FILLERxp5} {
     lappend fill ${cell}_ASAP7_75t_$vt
   }
 }
@@ -92,17 +147,42 @@ filler_placement $fill
 global_connect
 
 # detailed route
-# On a routed block the router can stop with DRT-1231 on nets that were not touched. Their wires
-# must then be destroyed as well before the route is run again.
-detailed_route \
-  -output_drc $reports/route_drc.rpt \
-  -output_maze $build/route_maze.log \
-  -drc_report_iter_step 10 \
-  -verbose 1
+# On a routed block the router can stop with DRT-1231 on a pin whose net was not touched, once a
+# new neighbour covers its access point. That net loses its wires too, and the route runs again.
+set attempts 0
+while { [dict size $touched] } {
+  set route [list detailed_route \
+    -output_drc $reports/eco_drc.rpt \
+    -output_maze $build/eco_maze.log \
+    -drc_report_iter_step 10 \
+    -verbose 1]
+  set failed [catch { tee -variable route_log $route } message]
+  if { !$failed } {
+    break
+  }
+  if { [incr attempts] > 4
+       || ![regexp {DRT-1231\] Pin (\S+)/([^/\s]+) does not have access point} $route_log -> inst_name pin_name] } {
+    error $message
+  }
+  set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
+  puts "eco: $inst_name has lost its pin access, [$net getName] is routed again"
+  if { [$net getWire] ne "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
 
-check_antennas -report_file $reports/route_antennas.txt
+check_antennas -report_file $reports/eco_antennas.txt
 if { ![design_is_routed] } {
   error "unrouted nets after the ECO route"
 }
 
 write_db $build/6_route.odb
+
+# timing on extracted wires
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/6_route.spef
+foreach corner $corners {
+  read_spef -corner $corner $build/6_route.spef
+}
+write_summary eco

@@ -22,6 +22,7 @@ if { ![design_is_routed] } {
 
 write_db $build/7_final.odb
 write_def $build/7_final.def
+save_image -resolution 0.15 $reports/final.png
 
 # final timing
 define_process_corner -ext_model_index 0 X

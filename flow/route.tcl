@@ -10,7 +10,7 @@ set reports $build/reports
 
 # routing layers
 # M1 is reached only through the cells' pins, and M8 and M9 belong to the supply mesh.
-set_routing_layers -signal M2-M7 -clock M5-M6
+set_routing_layers -signal M2-M7 -clock M5-M7
 set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3 0.35
 set_global_routing_layer_adjustment M4-M7 0.25
@@ -27,9 +27,11 @@ detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
 
+# Hold reads about 8 ps better on global-route wires than once extracted, so the margin here is
+# wider than at the tree.
 repair_timing -setup -repair_tns 100 -verbose
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
-repair_timing -hold -hold_margin 6 -verbose
+repair_timing -hold -hold_margin 15 -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/route_congestion_repaired.rpt
