@@ -1,63 +1,340 @@
 Integration notes
 =================
 
-These notes are for placing the 16 copies of ``jcu`` on the correlator chip. The ports and
-registers are specified in ``doc/interface.rst``.
+``jcu`` is a flat ASAP7 hard macro of 207.414 by 130.410 um, closed at 1.0 GHz at SS (0.63 V,
+100 C), and the correlator chip carries 16 copies of it. Visibilities enter on the west edge and
+corrected matrices leave on the east edge, so that the chip's dataflow runs straight through each
+copy. The Jones stream and the AXI4-Lite slave are on the north edge, and the clock, the compute
+reset and the scan ports on the south edge. The ports and registers are specified in the interface
+specification (``doc/interface.rst``).
+
+The block is not signed off. The views are built from the best routed database, and the misses that
+they carry are listed under Open items.
+
+Placement
+---------
+
+Every copy is placed in R0, with its origin on the 50 um lattice of the chip's VDD bumps, so that
+the block's M9 straps lie under the bumps of their own rail (see Power). The pitch between copies is
+therefore a multiple of 50 um in both directions, for example 250 by 150 um, which leaves channels
+of 42.6 and 19.6 um. MX keeps the straps on the bump columns and turns the north and south edges
+over, but the drop was not measured for it. MY and R180 exchange the west and east edges and are not
+allowed.
+
+The abstract obstructs M1 to M7 over the whole outline. On M8 and M9 the block holds only its supply
+straps, which are pins, and the rest of those two layers is obstructed. The chip places no cell
+inside the outline and routes nothing over it except its supply connection to the straps. A
+placement halo of 2 um, as around the SRAMs inside the block, keeps the chip's cells clear of the
+edge pins. Note that the flow's tap placer gives no tap to a row shorter than 14 um beside a macro,
+so a channel between copies either holds rows of at least 16 um or none.
+
+Pins
+----
+
+The pins lie on the die edge, on the routing tracks, and are reached from outside the outline. The
+core is inset 1.08 um from the die edge on every side, and the pins lie in that margin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layers
+     - Span
+     - Pitch
+   * - West
+     - ``vis_*``
+     - 154
+     - M4 and M6, alternating
+     - y = 3.5 to 126.9 um
+     - 0.76 to 0.86 um
+   * - East
+     - ``cor_*``
+     - 160
+     - M4 and M6, alternating
+     - y = 3.5 to 126.9 um
+     - 0.72 to 0.83 um
+   * - North
+     - ``jm_*``, ``s_axi_*``
+     - 176
+     - M5 and M7, alternating
+     - x = 74.7 to 132.8 um, between the SRAM pairs
+     - 0.28 to 0.37 um
+   * - South
+     - ``clk``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
+     - 35
+     - M5, with ``scan_out`` on M7
+     - x = 6.5 to 200.9 um
+     - 16 slots of 12.8 um
+
+The pitch counts between neighbouring pins, which alternate between the two layers of their edge.
+The M4 and M5 pins are 0.024 um wide and 0.096 um long, and the M6 and M7 pins 0.032 um wide and
+0.128 um long. ``clk`` is at x = 103.69 um, the middle of the south edge, with ``rst_n`` and
+``scan_en`` beside it. ``s_axi_aclk`` is at x = 99.90 um on the north edge. Chain k has
+``scan_in[k]`` and ``scan_out[k]`` in one slot, chains 0 to 14 from west to east and chain 15 in the
+slot east of the middle.
+
+Power
+-----
+
+The block has one supply, VDD at 0.63 V at SS, and ground VSS. Its grid has rails on M1 and M2,
+straps on M5, M6 and M7, and a mesh of M8 and M9 that carries power only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width
+     - VSS centres
+     - VDD centres
+   * - M9
+     - vertical
+     - 1.6 um
+     - x = 25 + 50i um
+     - x = 50 + 50i um
+   * - M8
+     - horizontal
+     - 1.6 um
+     - y = 5.08 + 21.6j um
+     - y = 8.28 + 21.6j um
+
+Coordinates count from the die's lower-left corner. The straps run over the core, from 1.07 um to
+129.34 um on M9. The abstract gives both layers as supply pins, and in the layout the pins are
+labelled on M9.
+
+The chip feeds the block through 16 um bump pads at 50 um pitch per rail, the VSS pads offset half a
+pitch. The VDD pads are centred at (50 + 50i, 50 + 50j) um of the block and the VSS pads at
+(25 + 50i, 25 + 50j) um, 8 VDD and 12 VSS pads over the outline. Each pad lands on the M9 strap of
+its rail under it and feeds that strap along the pad's length. The VSS pads of the top row
+(y = 125 um) overhang the north edge by 2.6 um and feed their straps only up to the straps' ends.
+Sign-off analyses the static drop for this feed with 2 mW for each SRAM (estimate).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Drop
+     - Limit
+     - Figure
+     - Run
+   * - Static, each rail, from the pads to the cells
+     - 3% of the supply
+     - not yet measured with the pad feed
+     - to follow
+
+The 3% limit of the specification is the block's share of the drop. The drop in the chip's grid
+above M9 (bumps, redistribution and package) adds to it and must be budgeted by the chip.
+
+Clocks
+------
+
+``clk`` is the compute clock, 1.0 GHz in functional mode. ``s_axi_aclk`` must be ``clk`` divided
+by two, with its rising edges aligned with those of ``clk``. The block times the paths between the
+two clocks as synchronous paths and allows 20 ps of difference between the arrivals at its two
+clock ports, which it adds to their setup and hold uncertainty. The chip must deliver both clocks
+to every copy within that difference. The two trees inside the block are to be balanced to within
+30 ps of each other at every corner (see Open items). In scan shift both ports run at 100 MHz, and
+``s_axi_aclk`` is not divided.
+
+The timing model gives the insertion delay of each tree as the clock tree path of its port. OpenSTA
+takes that delay as balanced by the chip's tree when clocks are ideal and leaves it out of every
+arc, so the block must be timed with propagated clocks once the chip's tree is built.
+
+Resets
+------
+
+Both resets are synchronous and active low, and each acts two edges after its port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clock
+     - Minimum length
+     - Input delay, func
+   * - ``rst_n``
+     - ``clk``
+     - 8 cycles of ``clk``
+     - 500 ps
+   * - ``s_axi_aresetn``
+     - ``s_axi_aclk``
+     - 4 cycles of ``s_axi_aclk``
+     - 1.1 ns
+
+After a compute reset the tables are cleared, and ``jm_ready`` is high from the cycle after edge
+R + 258, R being the first edge that samples ``rst_n`` high. The solver then loads the tables, and
+the first swap makes them live. A reset of one domain alone leaves the other running, as the
+specification describes.
+
+Scan
+----
+
+The block has 16 chains of muxed-D scan flops, stitched by location after placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Length
+   * - 0 to 14
+     - ``clk``
+     - 562 or 563 flops, balanced to one flop
+   * - 15
+     - ``s_axi_aclk``
+     - 95 flops
+
+Shift runs at 100 MHz with ``scan_en`` at 1, and every scan port has 4 ns of input and output delay
+in ``shift``. In functional mode ``scan_en`` must be held at 0, and ``scan_out`` then follows the
+last flop of each chain. The ASAP7 scan flop has only an inverted output, so a chain inverts the
+data an odd or even number of times depending on its length. The chain order is in
+``reports/scan_chains.txt`` of the build. After a scan session the table contents are undefined, so
+a compute reset and a full reload must follow it.
+
+Port budgets
+------------
+
+The budgets of ``constraints/jcu_func.sdc`` count from the mean clock arrival at the block's
+registers. Every input is driven by ``BUFx2_ASAP7_75t_R``, every output carries 10 fF, and every
+minimum delay is 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay
+     - Output delay
+   * - ``vis_*``
+     - ``clk``
+     - 400 ps
+     - 400 ps
+   * - ``cor_*``
+     - ``clk``
+     - 500 ps
+     - 500 ps
+   * - ``jm_*``
+     - ``clk``
+     - 450 ps
+     - 450 ps
+   * - ``rst_n``, ``scan_en``, ``scan_in[14:0]``, ``scan_out[14:0]``
+     - ``clk``
+     - 500 ps
+     - 500 ps
+   * - ``s_axi_aw*``, ``s_axi_w*``, ``s_axi_b*``, ``s_axi_ar*``, ``s_axi_r*``, ``s_axi_aresetn``
+     - ``clk_axi``
+     - 1.1 ns
+     - 1.0 ns
+   * - ``scan_in[15]``, ``scan_out[15]``
+     - ``clk_axi``
+     - 500 ps
+     - 500 ps
+
+The chip times its side against the timing model, which turns these budgets into setup, hold and
+clock-to-output figures at each pin and corner.
 
 Views
 -----
 
-``make finish`` writes the layout to ``build/jcu/jcu.gds``, and ``make views`` writes the other
-hand-off views into ``build/jcu/views/``:
+``make views`` writes the hand-off views from the final routed database into ``build/jcu/views/``.
+None of them is committed.
 
 .. list-table::
    :header-rows: 1
 
    * - File
      - Contents
+     - Corner
    * - ``jcu.gds``
-     - Layout. The kit has no layout of ``fakeram_256x128``, so the four SRAMs are empty cells
-       that the chip's own SRAM layout replaces
+     - Layout as sign-off checks it, with the kit's cell layouts merged. The kit has no layout of
+       ``fakeram_256x128``, so the four SRAMs are empty cells that the chip's SRAM layout replaces
+     - 
    * - ``jcu.lef``
-     - Abstract with pins and obstructions, supply pins on the M9 straps
+     - Abstract with size, signal pins, supply pins on M8 and M9, and obstructions
+     - 
    * - ``jcu_slow.lib``, ``jcu_typical.lib``, ``jcu_fast.lib``
-     - Timing views, each written in a session with one corner loaded
+     - Timing models of ``func``, with VDD and VSS as supply pins
+     - SS 0.63 V 100 C, TT 0.70 V 25 C, FF 0.77 V 0 C
+   * - ``jcu_pwr.v``
+     - Netlist as laid out, with taps, fill and decaps and their supply connections
+     - 
    * - ``jcu.v``
-     - Final netlist with scan
-   * - ``jcu_<corner>.spef``
-     - Parasitics of the final layout
-   * - ``jcu.sdc``
-     - Functional constraints
+     - Netlist without the physical cells, for simulation and equivalence
+     - 
+   * - ``jcu_slow.spef``, ``jcu_typical.spef``, ``jcu_fast.spef``
+     - Parasitics of the final layout. ASAP7 has one set of extraction rules, so the three are
+       equal
+     - 
+   * - ``jcu.sdc``, ``jcu_shift.sdc``
+     - Constraints of ``func`` and ``shift``
+     - 
 
-The timing of paths inside the SRAMs rests on the kit's typical-only view of ``fakeram_256x128``
-with a 10% derate, so slack figures that cross an SRAM are estimates.
+Each timing model is written in an OpenROAD session with its corner alone, because with several
+corners loaded the fast model takes the slow clock-to-output. The models are written from the
+functional constraints without ``set_driving_cell``, which ``write_timing_model`` would otherwise
+count into every arc. The timing of paths inside the SRAMs rests on the kit's typical-only view of
+``fakeram_256x128`` with a 10% derate, so figures that cross an SRAM are estimates.
 
-Clocks
-------
+The written constraints read without the SDC procedures of ``signoff`` that the committed SDC
+sources. Each port budget names the clock pin of the register nearest the mean arrival at both SS and FF as its
+``-reference_pin``. Sign-off picks that register at each corner alone, and in a check at SS the two
+choices moved the worst setup and hold slack by 0.15 ps at most. Times are in ps and capacitances in
+fF. For flat timing of the chip, the block is read as ``jcu.v`` with ``jcu_<corner>.spef`` under its
+instance path.
 
-``s_axi_aclk`` must be ``clk`` divided by two, with its rising edges aligned with those of ``clk``.
-The block times the paths between the two clocks as synchronous paths and allows 20 ps of
-difference between the arrivals at its two clock ports, which it adds to their setup and hold
-uncertainty. The chip must deliver both clocks to every copy within that difference. The two trees
-inside the block are balanced to within 30 ps of each other at every corner.
+``scripts/check_views.tcl`` reads the abstract, the three timing models and both netlists, and
+fails unless they name the same ports with the same directions and widths, and the supply pins lie
+on M8 and M9. It then places the model under a test top and times every arc once from or to its
+port at each corner, and lists the setup, hold and clock-to-output of every port in
+``port_timing.txt`` of its work folder. ``make signoff`` runs it as the project check ``views``.
+``tests/views/run`` shows it failing on a LEF and on a Liberty with a port taken out, on small cases
+in CI and on copies of the real views where a build has them.
 
-Power
------
-
-The supply pins are the M9 straps, VSS at x = 25 + 50i um and VDD at x = 50 + 50i um from the
-die's west edge. The block's static drop was measured with one feed point at each supply bump of a
-50 um grid, VSS bumps at (25 + 50i, 25 + 50j) um and VDD bumps at (50 + 50i, 50 + 50j) um. The 3%
-limit is the block's own share. The drop in the chip's grid above M9 adds to it.
-
-Resets and scan
+Reference model
 ---------------
 
-``rst_n`` must be low for at least 8 cycles of ``clk`` and ``s_axi_aresetn`` for at least 4 cycles
-of ``clk_axi``. After a compute reset the tables are cleared for 258 cycles, then loaded by the
-solver, and the first swap makes them live. After a scan session the table contents are undefined,
-so a compute reset and a full reload must follow it.
+``model/jcu_model_pkg.sv`` is the bit-exact reference model of the arithmetic, a SystemVerilog
+package that Icarus Verilog and Verilator both compile. ``model_inverse`` takes a raw Jones matrix
+word and ``THRESHOLD`` and returns the stored inverse word and its singular flag, and
+``model_correct`` takes a visibility word and the two inverse words and returns the corrected word
+with its saturated and zeroed flags. The words are packed as at the ports, and a Jones word holds
+the two beats of ``jm_data``, the first in the low half. Every internal width, rounding point and
+saturation point is given in the specification (sections Number formats, Narrowing, Correction
+arithmetic and Determinant-reciprocal unit), and the model follows it step by step. The search that
+set the widths is in ``doc/wordlength.rst``.
 
-The 16 scan chains start at ``scan_in[k]`` and end at ``scan_out[k]``. Chain 15 runs on
-``clk_axi`` and the others on ``clk``. The ASAP7 scan flop has only an inverted output, so a chain
-inverts the data an odd or even number of times depending on its length. The chain order is in
-``build/jcu/reports/scan_chains.txt``.
+``tests/model/run`` compiles the model with a self-test in both simulators, checks worked cases
+exactly and random matrices against double precision, and ends with a line of passed and failed
+checks. The top-level testbench compares every output of the RTL and the netlists with the model.
+
+Open items
+----------
+
+Each item stands in ``signoff/pending`` with its figure, from run 004 unless noted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - What it means at the chip
+   * - Hold at FF and TT
+     - up to −39.7 ps at FF (16 endpoints), −21.1 ps at TT, in ``func`` and ``shift``
+     - The fast model carries the block's own hold misses, from the skew of the gated branches of
+       the routed ``clk`` tree
+   * - Clock port skew
+     - 6 of 517 port registers up to 98 ps from the mean ``clk`` arrival at SS, limit 50 ps
+     - The Jones port registers see up to 98 ps more clock latency than the budgets assume
+   * - Clock slew
+     - up to 262.9 ps at TT at 28 clock pins of the table write channel, limit 60 ps
+     - Inside the block only
+   * - Insertion delay of ``clk`` against ``clk_axi``
+     - 36.6 ps, limit 30 ps
+     - Adds to the 20 ps allowed between the clock ports on the chip
+   * - Static drop
+     - 4.00% on VDD and 3.30% on VSS in run 004, with one feed point a bump
+     - To be measured again with the pad feed above
+   * - Width of T
+     - the wordlength search selects Q5.17, and Q5.15 is kept
+     - Array error up to 4.53 LSB of Q1.15, end-to-end RMS error 1.03 LSB

@@ -15,3 +15,33 @@ read_spef $views/jcu_$corner.spef
 set ::clock_tree_built 1
 read_sdc $::env(MODEL_SDC)
 write_timing_model -library_name jcu_$corner -cell_name jcu $views/jcu_$corner.lib
+
+# supplies and area
+# write_timing_model lists VDD and VSS as plain inputs, which the chip would have to drive, and gives
+# the cells' area. They become supply pins at the corner's voltage, and the area is the outline's.
+set file [open $views/jcu_$corner.lib]
+set model [read $file]
+close $file
+if { ![regexp {nom_voltage\s*:\s*([0-9.]+);} $model -> voltage] } {
+  error "no nominal voltage in jcu_$corner.lib"
+}
+set die [[ord::get_db_block] getDieArea]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set outline [format %.3f [expr { double([$die dx]) * [$die dy] / $dbu / $dbu }]]
+set supplies [dict create VDD primary_power VSS primary_ground]
+dict for {net type} $supplies {
+  set pin "pin(\"$net\") {\n      direction : input;\n      capacitance : 0.0000;\n    }"
+  set pg_pin "pg_pin(\"$net\") {\n      pg_type : $type;\n      voltage_name : \"$net\";\n    }"
+  if { [string first $pin $model] < 0 } {
+    error "jcu_$corner.lib has no input pin $net"
+  }
+  set model [string map [list $pin $pg_pin] $model]
+}
+set voltage_map "nom_voltage                    : $voltage;\n  voltage_map (VDD, $voltage);\n  voltage_map (VSS, 0.0);"
+if { ![regsub {nom_voltage\s*:\s*[0-9.]+;} $model $voltage_map model]
+  || ![regsub {(cell \("jcu"\) \{\s*area\s*:\s*)[0-9.]+} $model "\\1$outline" model] } {
+  error "unexpected layout of jcu_$corner.lib"
+}
+set file [open $views/jcu_$corner.lib w]
+puts -nonewline $file $model
+close $file

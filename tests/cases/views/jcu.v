@@ -1,0 +1,12 @@
+module jcu (clk,
+    rst_n,
+    scan_en,
+    din,
+    dout);
+ input clk;
+ input rst_n;
+ input scan_en;
+ input [3:0] din;
+ output [1:0] dout;
+
+endmodule
