@@ -38,9 +38,10 @@ clock_tree_synthesis \
 # The tree builder sets branch points by geometry. One that falls on an SRAM is pushed to the
 # macro's far edge, away from its registers, and a branch across an SRAM is routed round it when
 # M6 over the macro is full of its buses. Both cost up to 220 ps of slew and 100 ps of skew.
-# A leaf buffer across an SRAM from the median of its registers is moved there, and a buffer whose
-# driver stands across an SRAM is fed from the nearest driver on its own side that has the same
-# level and clock gate and an arrival within 15 ps.
+# A buffer on an SRAM is moved to the side of most of its loads, a leaf buffer across an SRAM from
+# the median of its registers is moved there, and a buffer whose driver stands across an SRAM is
+# fed from the nearest driver on its own side that has the same level and clock gate and an
+# arrival within 15 ps.
 proc inst_center { inst } {
   set box [$inst getBBox]
   return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
@@ -103,8 +104,66 @@ while { [llength $nets] } {
   }
 }
 
-# leaves beside their registers
+# The tree builder balances the clock gates against the registers with the buffers that feed the
+# gates, so those are left where it put them.
+set gate_feeds {}
+foreach inst [$block getInsts] {
+  if { ![string match ICG* [[$inst getMaster] getName]] } {
+    continue
+  }
+  set net [[$inst findITerm CLK] getNet]
+  while { 1 } {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      }
+    }
+    if { $driver eq "" || ![dict exists $tree $driver] || [dict exists $gate_feeds $driver] } {
+      break
+    }
+    dict set gate_feeds $driver 1
+    set net [[$driver findITerm A] getNet]
+  }
+}
+foreach buffer [dict keys $gate_feeds] {
+  dict unset tree $buffer
+}
+
+# buffers off the SRAMs, on the side of most of their loads, leaves first
 set moved 0
+set by_level {}
+dict for {buffer entry} $tree {
+  lappend by_level [list $buffer [lindex $entry 0]]
+}
+foreach entry [lsort -integer -decreasing -index 1 $by_level] {
+  set buffer [lindex $entry 0]
+  lassign [inst_center $buffer] x y
+  foreach box $macro_halos {
+    lassign $box x_min y_min x_max y_max
+    if { $x <= $x_min || $x >= $x_max || $y <= $y_min || $y >= $y_max } {
+      continue
+    }
+    set west 0
+    set loads 0
+    foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+      if { [$iterm isInputSignal] } {
+        incr loads
+        if { [lindex [inst_center [$iterm getInst]] 0] < ($x_min + $x_max) / 2 } {
+          incr west
+        }
+      }
+    }
+    set x [expr { $west * 2 > $loads ? $x_min - $dbu : $x_max + $dbu }]
+    set master [$buffer getMaster]
+    $buffer setLocation [expr { $x - [$master getWidth] / 2 }] [expr { $y - [$master getHeight] / 2 }]
+    puts [format "%s moved off an SRAM to x = %.1f um, %d of %d loads to the west" [$buffer getName] \
+      [expr { double($x) / $dbu }] $west $loads]
+    incr moved
+  }
+}
+
+# leaves beside their registers
 dict for {buffer entry} $tree {
   set xs {}
   set ys {}
@@ -202,7 +261,7 @@ dict for {buffer entry} $tree {
     odb::dbNet_destroy $old_net
   }
 }
-puts "$moved leaf buffers moved, $fed buffers fed from their own side of the SRAMs"
+puts "$moved buffers moved, $fed buffers fed from their own side of the SRAMs"
 
 # SRAM clock pins on the register tree
 # Each SRAM gets a leaf buffer of its own beside its clock pin, fed from the net that feeds the
