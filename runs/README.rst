@@ -57,6 +57,26 @@ Each run that decided something has a record beside this table. Slack is the wor
      - 0
      - 66,090 synthesized
      - 9,798
+   * - 005
+     - 02068be and the tree rework
+     - GDS, ``signoff --only slack,clocks,electrical`` (development build)
+     - −29.4
+     - −32.5
+     - −3.3
+     - 0
+     - 0
+     -
+     -
+   * - 006
+     - e074516 to 8654c3a
+     - clock tree, global route (three variants, scratch sessions)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
 
 ``runs/signoff.csv`` holds the figures of run 004 as ``signoff run --record`` wrote them.
 
