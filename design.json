@@ -60,9 +60,9 @@
       "+test=framing",
       "+test=reset",
       "+test=scan",
-      "+test=swap +seed=2",
-      "+test=backpressure +seed=3",
-      "+test=reset +seed=4"
+      "+test=swap +seed=2 +verilator+rand+reset+2 +verilator+seed+2",
+      "+test=backpressure +seed=3 +first_reset=compute +verilator+rand+reset+2 +verilator+seed+3",
+      "+test=reset +seed=4 +first_reset=axi +verilator+rand+reset+2 +verilator+seed+4"
     ],
     "timescale": "1ns/1ps"
   },

@@ -4,7 +4,7 @@ Design review
 The plan was reviewed before design work by reviewers who had only the requirements and the plan,
 and a second set of cases was worked through the plan later. Each finding below has the fix that
 went into the specification and the test or run that covers it. Bench runs are named by their
-``+test`` argument in ``design.json``.
+``+test`` argument in ``design.json``, with the seed where several runs share that argument.
 
 First review
 ------------
@@ -69,7 +69,11 @@ First review
      - The channel read register was missing from the latency budget.
      - minor
      - Added. The budget is 18 edges of the 20 allowed.
-     - Figure ``latency_cycles`` in every run
+     - Bench run ``workload`` measures 18 cycles from acceptance to the first direction's output
+       (figure ``latency_cycles``). Every output is held to 18 + 4d in ``workload`` (pairs of
+       both parities, table writes and two swaps in traffic), ``dircount`` (each direction count
+       from 1 to 8, pairs of both parities) and ``swap`` (a swap in full-rate traffic at each
+       direction count)
    * - DR-9
      - A band under the tables would have held the array, crossbar and operand copies at 74 to 84%
        after scan and repair.
@@ -142,6 +146,44 @@ Second review
        low and swaps held. An unwritten word reads as a zeroed inverse and is flagged.
      - Bench runs ``framing`` and ``reset``
 
+Reset coverage
+--------------
+
+A random start state means that every register and memory bit starts random
+(``+verilator+rand+reset+2`` with the run's seed) before the first reset. Every reset in the bench
+is at its minimum length of 8 ``clk`` or 4 ``clk_axi`` cycles unless the table says otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Case
+     - Bench run
+   * - ``rst_n`` alone in mid-traffic, with visibilities, Jones matrices and a swap pending
+     - ``reset`` and ``reset`` seed 4, three times each
+   * - ``s_axi_aresetn`` alone in mid-traffic, with a read in progress
+     - ``reset``, seeds 1 and 4
+   * - Both resets together in mid-traffic
+     - ``reset``, seeds 1 and 4
+   * - First visibility, Jones beat and register access after each reset
+     - ``reset``: each is waiting when its reset ends and must be taken when its ready rises
+   * - Both resets together from a random start state
+     - ``swap`` seed 2
+   * - ``rst_n`` alone, then ``s_axi_aresetn`` alone, from a random start state
+     - ``backpressure`` seed 3
+   * - ``s_axi_aresetn`` alone, then ``rst_n`` alone, from a random start state
+     - ``reset`` seed 4
+   * - Each reset and both, started in each cycle of a register write crossing from ``clk_axi`` to
+       ``clk``
+     - ``reset``, from 0 to 11 (``s_axi_aresetn`` 13) ``clk`` edges after the request
+   * - Each reset and both, started in each cycle of a register read crossing from ``clk`` to
+       ``clk_axi``
+     - ``reset``, from 8 ``clk`` edges before the request to 11 after it
+   * - ``rst_n`` one cycle longer than the minimum, which moves the slot grid against ``clk_axi``
+     - ``axi``
+   * - Both resets after a scan session
+     - ``scan``
+
 Limits of the coverage
 ----------------------
 
@@ -157,3 +199,21 @@ Limits of the coverage
   determinant-reciprocal unit became faster.
 - R2-4: the 20 ps allowance is in the constraints, but no sign-off limit holds it, so only the SDC
   review and the timing report show it.
+- Three mutants of the draw with seed 2 survive, and no test at the ports can catch them at
+  ``NUM_CMUL`` = 4:
+
+  - ``crossbar.c_stage[0]`` stuck at 1 makes ``cb_valid`` constant and loads ``cb_inv`` in every
+    cycle. Reads are issued only in slot cycles 0 and 2, so the channel register behind
+    ``cb_inv`` changes two cycles after the second operand arrives, and the array takes that
+    operand within those two cycles. The extra ``cb_zero`` terms land only in slots of the zero
+    line that carry no valid direction.
+  - ``sequencer.c_second_loaded`` stuck at 1 turns the second read of a visibility whose set was
+    not loaded into a real read of the cleared table, and counts it as a pending read. The output
+    stays zero and flagged, because the first operand is forced to zero. The extra pending read
+    could only delay a write of the next solution, and that write comes at the earliest 2 cycles
+    after the last read of the old set (see R2-1).
+  - ``~stall`` stuck at 1 in ``detinv.issue_element`` issues element 00 of the next matrix while
+    the unit stalls, which overwrites word 0 of the waiting inverse once the stall outlasts the
+    element pipeline. A stall needs the write buffer to stay full, which the old set's reads
+    cannot cause for the same reason, so it happens only while ``scan_en`` blocks table writes.
+    The tables are undefined after a scan session.

@@ -230,7 +230,8 @@ Corrected output
 
 For each accepted visibility the unit sends D corrected matrices, for directions 0 to D − 1 in
 order, with the visibility's stations and channel, ``cor_dir`` = d, and ``cor_last`` high on
-direction D − 1. D is the direction count in ``CONTROL`` when the visibility was accepted.
+direction D − 1. D is ``NDIR_M1`` + 1 as ``CONTROL`` holds it in the cycle before ``vis_ready``
+rises for the visibility.
 Outputs appear in acceptance order. ``cor_valid`` stays high, with all ``cor_*`` outputs stable,
 until the transfer.
 
@@ -337,6 +338,28 @@ ignore writes.
 after it. Counters are 32 bits and wrap. ``FLAGS[3]`` is set by every output with ``cor_flags[1]``
 high, ``FLAGS[2]`` by every output with ``cor_flags[0]`` high.
 
+Each event is counted, and sets its flag, at a fixed ``clk`` edge. The register holds the new value
+from that edge on, so a read that samples at that edge includes the event.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Counter and flag
+     - Counted at edge
+   * - Visibility accepted at edge A
+     - ``VISIBILITY_COUNT``
+     - A + 1
+   * - Framing error in the beat accepted at edge A
+     - ``FRAMING_COUNT``, ``FLAGS[1]``
+     - A + 1
+   * - Direction d of a visibility accepted at edge A, saturated or zeroed
+     - ``SATURATED_COUNT``, ``FLAGS[2]``, ``FLAGS[3]``
+     - A + 19 + 4d, with or without back-pressure
+   * - Inverse written to its table, singular or not
+     - ``MATRIX_COUNT``, ``SINGULAR_COUNT``, ``FLAGS[0]``
+     - The edge of the table write, which comes before the sets change at the next swap
+
 Responses
 ~~~~~~~~~
 
@@ -383,44 +406,95 @@ next ``clk_axi`` edge. ``bvalid`` and ``rvalid`` stay high until ``bready`` and 
 Requests that meet
 ------------------
 
+The table gives the outcome wherever two requests can meet on one register, table, set or
+counter, and the bench run (by its ``+test`` argument in ``design.json``) that reaches and checks
+the case. An edge "takes" a register write when the write acts in the ``clk`` domain, which is the
+``clk`` edge after the ``clk_axi`` edge that performs it.
+
 .. list-table::
    :header-rows: 1
+   :widths: 34 46 20
 
    * - Case
      - Outcome
+     - Bench run
    * - Read and write of one register accepted at the same ``clk_axi`` edge, or the read earlier
      - The read returns the value before the write
+     - ``axi``
    * - Read accepted at the edge that performs the write or later
      - The read returns the value after the write
-   * - Counter clear and a counted event in the same ``clk`` cycle
+     - ``axi``
+   * - Read and write of different registers accepted at the same edge
+     - Each acts as if alone. ``SWAP`` reaches ``STATUS`` as the ``SWAP`` row below states
+     - ``axi``
+   * - Counter read whose ``clk`` edge after acceptance is the edge at which an event is counted
+     - The read includes the event
+     - ``axi``
+   * - Counter clear taken at the edge at which an event is counted
      - The counter becomes 1, the event is not lost
-   * - ``FLAGS`` write of 1 and the flag's event in the same ``clk`` cycle
+     - ``axi``, for ``FRAMING_COUNT`` and ``VISIBILITY_COUNT``
+   * - ``FLAGS`` write of 1 taken at the edge at which the flag's event is counted
      - The flag stays set
-   * - Swap request while a swap is pending, including at the edge where the sets change
-     - No effect, one swap follows
-   * - Swap request against a table write in progress or a matrix partly received
-     - The matrix completes and is written into the old shadow set before the sets change
-   * - Swap request during the table clear
-     - Pending until the clear ends, then the barrier runs
-   * - Visibility accepted at the edge where the sets change
-     - The visibility uses the new active set
-   * - Visibility accepted before the sets change
-     - All its directions use the old set, even reads issued after the change
-   * - ``CONTROL`` write while visibilities are in flight
-     - Each visibility keeps the direction count that ``CONTROL`` held in the cycle before its
-       accepting edge. A write taking effect at the accepting edge itself applies to the next one
-   * - ``THRESHOLD`` write while a matrix is being inverted
-     - The matrix uses the value sampled at its second beat
-   * - Write to the same table word by two matrices of one solution
-     - The later matrix's inverse stays
+     - ``axi``, for ``FLAGS[1]`` and ``FLAGS[3]``
+   * - ``CONTROL`` write while visibilities are in flight or waiting
+     - Each visibility keeps the direction count it was accepted with. A write taken at the edge
+       where ``vis_ready`` rises for a visibility, or later, applies to the next one
+     - ``axi``, at both alignments of the slot grid to ``clk_axi``, and ``dircount``
+   * - ``THRESHOLD`` write while a matrix is received or inverted
+     - The matrix uses the value that ``THRESHOLD`` holds when its second beat is accepted. A write
+       taken at that edge applies to the next matrix
+     - ``axi``, and ``arith``
+   * - Swap request while a swap is pending
+     - No effect when taken before the edge at which the sets change. A request taken at that edge
+       or later starts the next swap
+     - ``axi``, at both alignments, and ``swap``
    * - ``SWAP`` write, then a ``STATUS`` read accepted at or after the edge where ``bvalid`` rises
      - ``SWAP_PENDING`` reads 1 until the swap has taken place
+     - ``swap``
+   * - Swap request against a matrix partly received or still in the unit
+     - The matrix completes and is written into the old shadow set before the sets change. A first
+       beat accepted before ``jm_ready`` falls belongs to that solution
+     - ``swap``
+   * - Swap request during the table clear
+     - Pending until the clear ends, then the barrier runs
+     - ``swap``
+   * - Visibility accepted at the edge at which the sets change
+     - The visibility uses the new active set
+     - ``swap``
+   * - Visibility accepted before the sets change
+     - All its directions use the old set, even reads issued after the change
+     - ``swap``
+   * - Write of the next solution into a table that the old set's last reads still use
+     - The reads keep their slots. The write waits until no visibility accepted before the swap
+       has a read of that set to come
+     - ``swap``, as far as the ports reach it (design review, R2-1)
+   * - Two matrices of one solution for the same station and direction
+     - The later inverse stays
+     - ``framing``
+   * - Same-parity station pair, both inverses from one table
+     - The reads fall in different slot cycles. Result and latency are those of any other pair
+     - ``arith``, ``dircount``, ``workload``
+   * - Visibility accepted during the table clear
+     - Accepted, corrected with zero inverses and flagged zeroed
+     - ``reset``
+   * - Output transfer and visibility acceptance in the same cycle
+     - The credit returned and the credits taken both count, and the buffer never overflows
+     - ``backpressure``
+   * - Table write due while ``scan_en`` is 1 or in the two cycles after it falls
+     - The write waits
+     - ``scan``, as far as the ports reach it (design review, DR-11)
+   * - ``rst_n`` with a swap pending or the table clear running
+     - The swap is dropped, set 0 is active with neither set loaded, and the clear starts again
+     - ``reset``
    * - ``s_axi_aresetn`` acting at or before the ``clk_axi`` edge that would perform a write
      - The write is abandoned and has no effect
+     - ``reset``
    * - ``s_axi_aresetn`` acting after the edge that performs a write
      - The write takes effect, no response is given
+     - ``reset``
    * - ``rst_n`` acting at or before the ``clk`` edge that takes a write, or that a read samples
      - The access is answered with SLVERR, and a write has no effect
+     - ``reset``
 
 Resets
 ------
@@ -434,3 +508,6 @@ which the compute reset acted.
 after ``vis_ready`` rises, a register access at the first ``clk_axi`` edge after ``awready``,
 ``wready`` or ``arready`` rises. ``jm_ready`` rises when the table clear is done: with edge R the first edge that samples
 ``rst_n`` high, it is high in the cycle after edge R + 258. Each reset's effect on the other domain is given in the specification.
+
+After power-up the state of the block is undefined until both resets have acted. They may be
+applied together, or one after the other in either order.

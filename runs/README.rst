@@ -89,8 +89,10 @@ write data register's load condition), and a separate run with the new testbench
 and 20 of 20. The third, the wait of a shadow-set write for the tail of old-set reads in
 ``rtl/jcu_tables.sv``, cannot be reached from the ports at ``NUM_CMUL`` = 4: the earliest write of
 the next solution comes 2 cycles after the last read of the old set, and the mutant check proved
-it equivalent. A second draw of mutants (``--seed 2``) left three survivors that have no test yet:
-``crossbar.c_stage[0]`` stuck at 1, ``sequencer.c_second_loaded`` stuck at 1 and the determinant-
-reciprocal unit's ``~stall`` stuck at 1.
+it equivalent. A second draw of mutants (``--seed 2``) leaves three survivors (``crossbar.c_stage[0]`` stuck at
+1, ``sequencer.c_second_loaded`` stuck at 1 and the determinant-reciprocal unit's ``~stall`` stuck
+at 1). No test at the ports can catch them at ``NUM_CMUL`` = 4, for the reasons given under the
+limits of the coverage in ``doc/design_review.rst``. The default draw has no survivor with the
+present testbench.
 
 The misses of run 004 are listed in ``signoff/pending``.

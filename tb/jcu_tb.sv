@@ -358,6 +358,8 @@ module jcu_tb;
   int active_set = 0;
   bit swap_pending = 1'b0;
   longint swap_request_edge = -1000;
+  longint requests_while_pending [$];
+  longint last_change_edge = -1000;
   int swap_count = 0;
   longint history_edge [$];
   bit history_change [$];
@@ -373,6 +375,7 @@ module jcu_tb;
   logic [5:0] first_station = '0;
   logic [2:0] first_direction = '0;
   int matrices_written = 0;
+  longint last_second_beat_edge = -1000;
   int framing_errors = 0;
   longint framing_edges [$];
 
@@ -426,6 +429,24 @@ module jcu_tb;
   bit hold_pending = 1'b0;
   logic [127:0] hold_data;
   logic [29:0] hold_tags;
+
+  // alignments of colliding requests that a run has reached, as edge differences
+  bit alignments [string];
+
+  function automatic void note_alignment(input string name, input longint difference);
+    alignments[$sformatf("%s %0d", name, difference)] = 1'b1;
+  endfunction
+
+  task automatic require_alignment(input string name, input int difference);
+    string reached;
+    reached = "";
+    if (!alignments.exists($sformatf("%s %0d", name, difference))) begin
+      foreach (alignments[key])
+        if (key.substr(0, name.len() - 1) == name)
+          reached = {reached, " ", key.substr(name.len() + 1, key.len() - 1)};
+      fail($sformatf("stimulus never reached %s at %0d edges, only at%s", name, difference, reached));
+    end
+  endtask
 
   // event trackers: each event lands in its counter or flag at some edge in [low, high]
 
@@ -639,6 +660,7 @@ module jcu_tb;
     first_beat_expected = 0;
     active_set = 0;
     swap_pending = 1'b0;
+    requests_while_pending.delete();
     history_edge.delete();
     history_change.delete();
     for (int s = 0; s < 2; s++)
@@ -713,17 +735,41 @@ module jcu_tb;
                      vis_ready, jm_ready, cor_valid));
   endtask
 
+  task automatic open_swap(input longint at);
+    swap_pending = 1'b1;
+    barrier_closed = 1'b0;
+    swap_request_edge = at;
+    history_edge.push_back(at);
+    history_change.push_back(1'b0);
+    if (jm_ready_rise_pending)
+      swap_during_clear = 1'b1;
+  endtask
+
+  // a request taken while a swap is pending has no effect, unless it is taken at the edge where the
+  // sets change or later, which the bench learns only a few edges after that edge
   task automatic commit_swap(input longint change_edge);
+    longint next_request;
     if (change_edge < swap_request_edge + 1)
       fail("sets changed before the swap request reached the registers");
     active_set = 1 - active_set;
     swap_pending = 1'b0;
     swap_count++;
+    last_change_edge = change_edge;
     history_edge.push_back(change_edge);
     history_change.push_back(1'b1);
     tracker_clip(COUNT_MATRIX, change_edge);
     tracker_clip(COUNT_SINGULAR, change_edge);
     tracker_clip(FLAG_SINGULAR, change_edge);
+    next_request = -1;
+    foreach (requests_while_pending[n]) begin
+      if (requests_while_pending[n] >= change_edge - 2)
+        note_alignment("SWAP request against the change", requests_while_pending[n] - change_edge);
+      if (next_request < 0 && requests_while_pending[n] >= change_edge)
+        next_request = requests_while_pending[n];
+    end
+    requests_while_pending.delete();
+    if (next_request >= 0)
+      open_swap(next_request);
   endtask
 
   // jm_ready must fall once the request is visible and no matrix is open, and it rises again at
@@ -761,22 +807,23 @@ module jcu_tb;
     if (jm_ready) begin
       jm_ready_rise_pending = 1'b0;
       jm_ready_rise_offset = now - reset_release;
-      if (!swap_during_clear &&
-          (jm_ready_rise_offset < CLEAR_CYCLES - 1 || jm_ready_rise_offset > CLEAR_CYCLES + 8))
+      if (!swap_during_clear && jm_ready_rise_offset != CLEAR_CYCLES + 3)
         fail($sformatf("jm_ready rose %0d cycles after the compute reset", jm_ready_rise_offset));
-    end else if (now > reset_release + CLEAR_CYCLES + 8 && !swap_during_clear && !swap_pending) begin
+    end else if (now > reset_release + CLEAR_CYCLES + 3 && !swap_during_clear && !swap_pending) begin
       fail("jm_ready did not rise after the table clear");
     end
   endtask
 
   task automatic register_output_events(input expect_t entry, input int first_dir, input int last_dir);
+    longint landing;
     for (int d = first_dir; d < last_dir; d++) begin
+      landing = entry.accept_edge + LATENCY + 1 + SLOT * d;
       if (entry.flags[d][0]) begin
-        tracker_add(COUNT_SATURATED, entry.accept_edge + 14 + SLOT * d, entry.accept_edge + 22 + SLOT * d);
-        tracker_add(FLAG_SATURATED, entry.accept_edge + 14 + SLOT * d, entry.accept_edge + 22 + SLOT * d);
+        tracker_add(COUNT_SATURATED, landing, landing);
+        tracker_add(FLAG_SATURATED, landing, landing);
       end
       if (entry.flags[d][1])
-        tracker_add(FLAG_ZEROED, entry.accept_edge + 14 + SLOT * d, entry.accept_edge + 22 + SLOT * d);
+        tracker_add(FLAG_ZEROED, landing, landing);
     end
   endtask
 
@@ -812,6 +859,31 @@ module jcu_tb;
     register_output_events(fresh, 0, fewest);
     expected.push_back(fresh);
   endtask
+
+  // outputs held to the latency, by the conditions that must not move it
+  int latency_outputs = 0;
+  int latency_same_parity = 0;
+  int latency_other_parity = 0;
+  int latency_across_swap = 0;
+  int latency_during_writes = 0;
+
+  function automatic void count_latency_case(input longint accept_edge, input logic [5:0] station_i,
+                                             input logic [5:0] station_j);
+    bit near_swap;
+    near_swap = 1'b0;
+    foreach (history_edge[n])
+      if (history_change[n] && history_edge[n] > accept_edge && history_edge[n] <= accept_edge + 8 * SLOT)
+        near_swap = 1'b1;
+    latency_outputs++;
+    if (station_i[0] == station_j[0])
+      latency_same_parity++;
+    else
+      latency_other_parity++;
+    if (near_swap)
+      latency_across_swap++;
+    if (last_second_beat_edge >= accept_edge - 16 * SLOT)
+      latency_during_writes++;
+  endfunction
 
   task automatic check_output(input longint now);
     int d;
@@ -869,6 +941,8 @@ module jcu_tb;
     latency = now - 1 - expected[0].accept_edge - SLOT * d;
     if (latency_check && latency != LATENCY)
       fail($sformatf("latency %0d cycles on chan %0d dir %0d", latency, cor_chan, d));
+    if (latency_check)
+      count_latency_case(expected[0].accept_edge, expected[0].station_i, expected[0].station_j);
     if (latency_check && d == 0 && latency > latency_max)
       latency_max = latency;
     if (record_outputs)
@@ -911,15 +985,13 @@ module jcu_tb;
     int fewest;
     if (!(vis_valid && vis_ready))
       return;
-    dirs = ndir_m1 + 1;
+    // the count is sampled where vis_ready rises, so a write acting at that edge belongs to the next one
+    dirs = ndir_change_edge == now - 1 ? ndir_m1_previous + 1 : ndir_m1 + 1;
     other = 0;
     if (ndir_uncertain)
       other = ndir_m1_other + 1;
-    else if (ndir_change_edge == now - 1)
-      other = ndir_m1_previous + 1;
-    else if (write_active && !write_effect_done && write_addr[7:2] == ADDR_CONTROL[7:2] && write_strb[0] &&
-             write_hold_edge + 3 <= now + 1)
-      other = int'(write_data[2:0]) + 1;
+    if (ndir_change_edge >= now - 2 && ndir_change_edge <= now)
+      note_alignment("CONTROL write against acceptance", ndir_change_edge - now);
     if (other == dirs)
       other = 0;
     fewest = (other != 0 && other < dirs) ? other : dirs;
@@ -940,7 +1012,7 @@ module jcu_tb;
     last_accept_edge = now;
     last_accept_dirs = fewest;
     visibilities_accepted++;
-    tracker_add(COUNT_VISIBILITY, now, now + 3);
+    tracker_add(COUNT_VISIBILITY, now + 1, now + 1);
   endtask
 
   task automatic check_vis_ready(input longint now);
@@ -988,8 +1060,8 @@ module jcu_tb;
         if (jm_last) begin
           framing_errors++;
           framing_edges.push_back(now);
-          tracker_add(COUNT_FRAMING, now, now + 4);
-          tracker_add(FLAG_FRAMING, now, now + 4);
+          tracker_add(COUNT_FRAMING, now + 1, now + 1);
+          tracker_add(FLAG_FRAMING, now + 1, now + 1);
         end else begin
           first_data = jm_data;
           first_station = jm_station;
@@ -1006,6 +1078,7 @@ module jcu_tb;
           shadow = 1 - active_set;
           table_image[shadow][first_station][first_direction] = result.inverse;
           matrices_written++;
+          last_second_beat_edge = now;
           tracker_add(COUNT_MATRIX, now + 1, now + JONES_SETTLE);
           if (result.singular) begin
             tracker_add(COUNT_SINGULAR, now + 1, now + JONES_SETTLE);
@@ -1016,8 +1089,8 @@ module jcu_tb;
         end else begin
           framing_errors++;
           framing_edges.push_back(now);
-          tracker_add(COUNT_FRAMING, now, now + 4);
-          tracker_add(FLAG_FRAMING, now, now + 4);
+          tracker_add(COUNT_FRAMING, now + 1, now + 1);
+          tracker_add(FLAG_FRAMING, now + 1, now + 1);
           frame_state = FRAME_DROP;
         end
       end
@@ -1241,6 +1314,8 @@ module jcu_tb;
           ndir_m1_previous = ndir_m1;
           ndir_m1 = int'(write_data[2:0]);
           ndir_change_edge = now;
+          if (now == last_accept_edge)
+            note_alignment("CONTROL write against acceptance", 0);
           if (uncertain && ndir_m1_other != ndir_m1) begin
             ndir_uncertain = 1'b1;
             write_resolve = !axi_uncertain;
@@ -1257,14 +1332,14 @@ module jcu_tb;
         end
       end
       ADDR_SWAP[7:2]: begin
-        if (write_strb[0] && write_data[0] && !swap_pending) begin
-          swap_pending = 1'b1;
-          barrier_closed = 1'b0;
-          swap_request_edge = now;
-          history_edge.push_back(now);
-          history_change.push_back(1'b0);
-          if (jm_ready_rise_pending)
-            swap_during_clear = 1'b1;
+        if (write_strb[0] && write_data[0]) begin
+          if (swap_pending) begin
+            requests_while_pending.push_back(now);
+          end else begin
+            if (now <= last_change_edge + 2)
+              note_alignment("SWAP request against the change", now - last_change_edge);
+            open_swap(now);
+          end
         end
       end
       ADDR_FLAGS[7:2]: begin
@@ -1339,6 +1414,8 @@ module jcu_tb;
       end
       default: begin
         read_kind = KIND_RANGE;
+        if (read_addr[7:2] == ADDR_VISIBILITY_COUNT[7:2] && now <= last_accept_edge + 3)
+          note_alignment("VISIBILITY_COUNT read against an acceptance", now - last_accept_edge - 1);
         tracker_range(int'(read_addr[7:2]) - 6, now, low, high);
         read_low = low;
         read_high = high;
@@ -1662,9 +1739,26 @@ module jcu_tb;
     expect_register(ADDR_MATRIX_COUNT, 32'(matrices));
   endtask
 
+  // at power-up the resets act together, or each alone in either order
   task automatic start_run();
+    string order;
+    if (!$value$plusargs("first_reset=%s", order))
+      order = "both";
     wait_clocks(2);
-    pulse_reset(1'b1, 1'b1);
+    case (order)
+      "both": pulse_reset(1'b1, 1'b1);
+      "axi": begin
+        pulse_reset(1'b0, 1'b1);
+        wait_clocks(6);
+        pulse_reset(1'b1, 1'b0);
+      end
+      "compute": begin
+        pulse_reset(1'b1, 1'b0);
+        wait_clocks(6);
+        pulse_reset(1'b0, 1'b1);
+      end
+      default: fail($sformatf("unknown first_reset %s", order));
+    endcase
     wait_clocks(4);
   endtask
 
@@ -1677,9 +1771,27 @@ module jcu_tb;
              outputs_seen, saturated_seen, zeroed_seen, visibilities_accepted, matrices_written, framing_errors,
              swap_count);
     $display("largest count of outputs outstanding %0d", outstanding_peak);
+    if (alignments.size() > 0) begin
+      string reached [string];
+      string name;
+      int split;
+      foreach (alignments[key]) begin
+        split = key.len() - 1;
+        while (key[split] != " ")
+          split--;
+        name = key.substr(0, split - 1);
+        reached[name] = {reached.exists(name) ? reached[name] : "", " ", key.substr(split + 1, key.len() - 1)};
+      end
+      foreach (reached[name])
+        $display("%s reached at edge differences%s", name, reached[name]);
+    end
     if (swap_count > 0)
       $display("jm_ready fell up to %0d cycles late for a swap and rose up to %0d cycles after the change",
                barrier_fall_lag, barrier_rise_lag);
+    if (latency_outputs > 0)
+      $display("latency %0d + 4d on %0d outputs: %0d of same-parity pairs, %0d of different-parity pairs, %0d accepted within 8 slots before a swap, %0d while matrices were written",
+               LATENCY, latency_outputs, latency_same_parity, latency_other_parity, latency_across_swap,
+               latency_during_writes);
     $display("BENCH PASS");
     $finish;
   endtask
@@ -1716,6 +1828,8 @@ module jcu_tb;
     elapsed_ns = rate_last - rate_first;
     if (rate_count < 2 || elapsed_ns <= 0.0)
       fail("no output rate measured");
+    if (latency_same_parity == 0 || latency_other_parity == 0 || latency_across_swap == 0 || latency_during_writes == 0)
+      fail("latency not held across both parities, swaps and table writes");
     $display("FIGURE matrix_rate_msps %0.1f", real'(rate_count - 1) * 1000.0 / elapsed_ns);
     $display("FIGURE latency_cycles %0d", latency_max);
     $display("FIGURE workload_start_ns %0.1f", rate_first);
@@ -1731,6 +1845,8 @@ module jcu_tb;
     int stations [$];
     int count;
     int value;
+    int same_before;
+    int other_before;
     stations = '{4, 5, 6, 7, 20, 21, 58, 59};
     latency_check = 1'b1;
     load_solution(stations, 8);
@@ -1738,14 +1854,20 @@ module jcu_tb;
     swap_sets();
     for (int dirs = 1; dirs <= 8; dirs++) begin
       set_dirs(dirs);
-      count = (48 + dirs - 1) / dirs;
+      count = (48 + dirs - 1) / dirs + 2;
       output_edges.delete();
       record_outputs = 1'b1;
       full_rate_check = 1'b1;
-      push_traffic(stations, count, 'h2000);
+      same_before = latency_same_parity;
+      other_before = latency_other_parity;
+      push_visibility(4, 6, 4000 + dirs, random_visibility('h2000));
+      push_visibility(5, 20, 4010 + dirs, random_visibility('h2000));
+      push_traffic(stations, count - 2, 'h2000);
       wait_drained();
       full_rate_check = 1'b0;
       record_outputs = 1'b0;
+      if (latency_same_parity == same_before || latency_other_parity == other_before)
+        fail($sformatf("latency not held for pairs of both parities at %0d directions", dirs));
       if (output_edges.size() != count * dirs)
         fail($sformatf("%0d outputs for %0d visibilities of %0d directions", output_edges.size(), count, dirs));
       for (int n = 1; n < output_edges.size(); n++)
@@ -1947,6 +2069,7 @@ module jcu_tb;
     logic [31:0] status;
     int swaps;
     int accepted_before;
+    int across_before;
     stations = '{2, 3, 16, 17, 40, 41, 60, 61};
     latency_check = 1'b1;
 
@@ -1963,11 +2086,20 @@ module jcu_tb;
     // at every direction count, swaps in mid-traffic
     for (int dirs = 1; dirs <= 8; dirs++) begin
       set_dirs(dirs);
-      cor_ready_percent = dirs % 3 == 2 ? 60 : 100;
-      latency_check = cor_ready_percent == 100;
+      latency_check = 1'b1;
+      across_before = latency_across_swap;
       push_traffic(stations, 600 / dirs + 20, 'h2000);
       wait_clocks(random_range(0, 20, 80));
       swap_in_traffic(stations, dirs, dirs % 4);
+
+      // latency holds only while cor_ready stays high, so its check ends with the back-pressure
+      wait_clocks(60);
+      if (latency_across_swap == across_before)
+        fail($sformatf("latency not held across a swap at %0d directions", dirs));
+      if (dirs % 3 == 2) begin
+        latency_check = 1'b0;
+        cor_ready_percent = 60;
+      end
       swap_in_traffic(stations, dirs, (dirs + 1) % 4);
       wait_drained();
       cor_ready_percent = 100;
@@ -2105,44 +2237,179 @@ module jcu_tb;
       fail($sformatf("output buffer filled to %0d entries, not %0d", outstanding_peak, BUFFER_DEPTH));
   endtask
 
-  // counter clear and W1C against events on every clk edge, in both clk_axi phases
+  // counter clear and W1C swept across a burst of framing errors on consecutive edges
   task automatic clear_against_events(input bit flags);
-    int candidates [5];
+    string name;
     int value;
     int count;
     logic [31:0] data;
     logic [1:0] response;
     longint clear_edge;
-    for (int k = 0; k < 5; k++)
-      candidates[k] = 1;
+    name = flags ? "FLAGS clear against a framing error" : "FRAMING_COUNT clear against a framing error";
     for (int trial = 0; trial < 12; trial++) begin
       framing_edges.delete();
-      for (int n = 0; n < 6 + 2 * trial; n++)
-        push_beat(random32(3), 1'b1, 0, 0);
-      wait_clocks(8 + trial % 3);
-      if (flags)
-        axi_write(ADDR_FLAGS, 32'h2, 4'h1, response, trial % 2, 0);
-      else
-        axi_write(ADDR_FRAMING_COUNT, 32'h0, 4'h1, response, 0, trial % 2);
+      @(posedge s_axi_aclk);
+      fork
+        begin
+          wait_clocks(trial);
+          after_edge();
+          for (int n = 0; n < 4; n++)
+            push_beat(random32(3), 1'b1, 0, 0);
+        end
+        begin
+          wait_clocks(6);
+          if (flags)
+            axi_write(ADDR_FLAGS, 32'h2, 4'h1, response);
+          else
+            axi_write(ADDR_FRAMING_COUNT, 32'h0, 4'h1, response);
+        end
+      join
       clear_edge = last_write_effect_edge;
       wait_jones_sent();
-      wait_clocks(12);
+      wait_clocks(8);
       read_register(flags ? ADDR_FLAGS : ADDR_FRAMING_COUNT, data);
       value = flags ? int'(data[1]) : int'(data);
-      for (int k = 0; k < 5; k++) begin
-        count = 0;
-        for (int n = 0; n < framing_edges.size(); n++)
-          if (framing_edges[n] + k >= clear_edge)
-            count++;
-        if (flags)
-          count = count > 0;
-        if (count != value)
-          candidates[k] = 0;
-      end
-      if (candidates.sum() == 0)
-        fail($sformatf("%s reads %0d after a clear among events on every edge", flags ? "FLAGS" : "FRAMING_COUNT",
-                       value));
+
+      // each error is counted at the edge after its beat
+      count = 0;
+      foreach (framing_edges[n])
+        if (framing_edges[n] + 1 >= clear_edge)
+          count++;
+      if (flags)
+        count = count > 0;
+      if (framing_edges.size() != 4 || value != count)
+        fail($sformatf("%s reads %0d after a clear at edge %0d among errors at edges %0d to %0d, expected %0d",
+                       flags ? "FLAGS.FRAMING" : "FRAMING_COUNT", value, clear_edge, framing_edges[0],
+                       framing_edges[framing_edges.size() - 1], count));
+      note_alignment({name, ", first"}, clear_edge - framing_edges[0] - 1);
+      note_alignment({name, ", last"}, clear_edge - framing_edges[3] - 1);
     end
+    require_alignment({name, ", first"}, 0);
+    require_alignment({name, ", last"}, 0);
+    require_alignment({name, ", last"}, 1);
+  endtask
+
+  // VISIBILITY_COUNT clear, or the W1C of FLAGS.ZEROED, swept across the event of one visibility
+  task automatic clear_against_visibility(input bit flags);
+    string name;
+    int value;
+    int expected_value;
+    int accepted_before;
+    logic [31:0] data;
+    logic [1:0] response;
+    longint clear_edge;
+    longint landing;
+    name = flags ? "FLAGS.ZEROED clear against an output" : "VISIBILITY_COUNT clear against an acceptance";
+    set_dirs(1);
+    for (int trial = 0; trial < 12; trial++) begin
+      accepted_before = visibilities_accepted;
+      @(posedge s_axi_aclk);
+      fork
+        begin
+          wait_clocks(trial);
+          after_edge();
+          push_visibility(random_range(0, 0, 63), random_range(0, 0, 63), trial, random_visibility('h2000));
+        end
+        begin
+          wait_clocks(flags ? 24 : 4);
+          if (flags)
+            axi_write(ADDR_FLAGS, 32'h8, 4'h1, response);
+          else
+            axi_write(ADDR_VISIBILITY_COUNT, 32'h0, 4'h1, response);
+        end
+      join
+      clear_edge = last_write_effect_edge;
+      wait_drained();
+      wait_clocks(6);
+      if (visibilities_accepted != accepted_before + 1)
+        fail("visibility of a clear sweep not accepted");
+      read_register(flags ? ADDR_FLAGS : ADDR_VISIBILITY_COUNT, data);
+      value = flags ? int'(data[3]) : int'(data);
+      landing = last_accept_edge + (flags ? LATENCY + 1 : 1);
+      expected_value = landing >= clear_edge;
+      if (value != expected_value)
+        fail($sformatf("%s reads %0d after a clear at edge %0d with its event at edge %0d",
+                       flags ? "FLAGS.ZEROED" : "VISIBILITY_COUNT", value, clear_edge, landing));
+      note_alignment(name, clear_edge - landing);
+    end
+    require_alignment(name, 0);
+  endtask
+
+  // CONTROL writes and VISIBILITY_COUNT reads swept across the acceptances of a stream
+  task automatic control_against_acceptance();
+    logic [31:0] data;
+    logic [1:0] response;
+    push_traffic('{0, 1, 2, 3}, 48, 'h2000);
+    for (int trial = 0; trial < 16; trial++) begin
+      wait_clocks(1 + trial % 3);
+      axi_write(ADDR_CONTROL, 32'(trial % 2), 4'h1, response);
+      axi_read(ADDR_VISIBILITY_COUNT, data, response);
+    end
+    wait_drained();
+  endtask
+
+  // a second SWAP request swept across the change of a swap that waits for one matrix to drain
+  task automatic swap_against_change();
+    logic [31:0] status;
+    logic [1:0] response;
+    bready_percent = 100;
+    for (int trial = 0; trial < 16; trial++) begin
+      @(posedge s_axi_aclk);
+      fork
+        begin
+          wait_clocks(trial % 2);
+          after_edge();
+          push_matrix(46 + trial % 2, trial % 8, random_jones());
+        end
+        begin
+          axi_write(ADDR_SWAP, 32'h1, 4'h1, response);
+          wait_clocks(2 * (10 + trial / 2));
+          axi_write(ADDR_SWAP, 32'h1, 4'h1, response);
+        end
+      join
+      do
+        read_register(ADDR_STATUS, status);
+      while (status[1]);
+      wait_clocks(8);
+    end
+    bready_percent = 75;
+  endtask
+
+  // THRESHOLD writes swept across the second beat of a matrix that only the new value makes singular
+  task automatic threshold_against_beat(input int station);
+    logic [127:0] jones;
+    logic [1:0] response;
+    logic [31:0] raised;
+    jones = matrix(element(4096, 0), element(0, 0), element(0, 0), element(4096, 0));
+    raised = 32'h2000_0000;
+    if (model_inverse(jones, THRESHOLD_RESET).singular || !model_inverse(jones, raised).singular)
+      fail("threshold sweep matrix does not tell the two thresholds apart");
+    for (int trial = 0; trial < 8; trial++) begin
+      write_register(ADDR_THRESHOLD, THRESHOLD_RESET);
+      wait_clocks(40);
+      @(posedge s_axi_aclk);
+      fork
+        begin
+          wait_clocks(trial);
+          after_edge();
+          push_matrix(station, trial, jones);
+        end
+        axi_write(ADDR_THRESHOLD, raised, 4'hF, response);
+      join
+      wait_jones_sent();
+      note_alignment("THRESHOLD write against the second beat", last_write_effect_edge - last_second_beat_edge);
+    end
+    write_register(ADDR_THRESHOLD, THRESHOLD_RESET);
+    require_alignment("THRESHOLD write against the second beat", -1);
+    require_alignment("THRESHOLD write against the second beat", 0);
+    require_alignment("THRESHOLD write against the second beat", 1);
+
+    // the inverses, or their absence, reach the outputs after a swap
+    settle_jones();
+    swap_sets();
+    set_dirs(8);
+    push_visibility(station, station, 4000, random_visibility('h2000));
+    wait_drained();
   endtask
 
   task automatic run_axi();
@@ -2270,6 +2537,52 @@ module jcu_tb;
     bready_percent = 75;
     rready_percent = 75;
     read_all_registers();
+
+    // a write and a read of other registers accepted at the same edge
+    write_register(ADDR_CONTROL, 32'h3);
+    @(posedge s_axi_aclk);
+    fork
+      axi_write(ADDR_THRESHOLD, 32'h0123_4567, 4'hF, response);
+      axi_read(ADDR_CONTROL, data, other_response);
+    join
+    if (data != 32'h3)
+      fail($sformatf("CONTROL read beside a THRESHOLD write returned %h", data));
+    @(posedge s_axi_aclk);
+    fork
+      axi_write(ADDR_CONTROL, 32'h5, 4'h1, response);
+      axi_read(ADDR_THRESHOLD, data, other_response);
+    join
+    if (data != 32'h0123_4567)
+      fail($sformatf("THRESHOLD read beside a CONTROL write returned %h", data));
+    @(posedge s_axi_aclk);
+    fork
+      axi_write(ADDR_FRAMING_COUNT, 32'h0, 4'hF, response);
+      axi_read(ADDR_FLAGS, data, other_response);
+    join
+    expect_register(ADDR_CONTROL, 32'h5);
+
+    // requests that meet in one cycle, at both alignments of the slot grid to clk_axi
+    clear_against_visibility(1'b0);
+    clear_against_visibility(1'b1);
+    threshold_against_beat(44);
+    for (int alignment = 0; alignment < 2; alignment++) begin
+      control_against_acceptance();
+      swap_against_change();
+      if (alignment == 0) begin
+        // one cycle beyond the minimum moves the grid by one clk edge against clk_axi
+        pulse_reset(1'b1, 1'b0, RESET_CYCLES + 1);
+        wait_clocks(CLEAR_CYCLES + 16);
+      end
+    end
+    require_alignment("CONTROL write against acceptance", -2);
+    require_alignment("CONTROL write against acceptance", -1);
+    require_alignment("CONTROL write against acceptance", 0);
+    require_alignment("SWAP request against the change", -1);
+    require_alignment("SWAP request against the change", 0);
+    require_alignment("SWAP request against the change", 1);
+    require_alignment("VISIBILITY_COUNT read against an acceptance", -1);
+    require_alignment("VISIBILITY_COUNT read against an acceptance", 0);
+    read_all_registers();
   endtask
 
   task automatic run_framing();
@@ -2338,6 +2651,55 @@ module jcu_tb;
     expect_register(ADDR_FRAMING_COUNT, 32'h0);
   endtask
 
+  // each reset at its minimum length, from the next clk edge on
+  task automatic reset_now(input bit compute, input bit axi);
+    after_edge();
+    if (compute)
+      rst_n = 1'b0;
+    if (axi)
+      s_axi_aresetn = 1'b0;
+    fork
+      begin
+        if (compute) begin
+          repeat (RESET_CYCLES) @(posedge clk);
+          after_edge();
+          rst_n = 1'b1;
+        end
+      end
+      begin
+        if (axi) begin
+          repeat (AXI_RESET_CYCLES) @(posedge s_axi_aclk);
+          after_edge();
+          s_axi_aresetn = 1'b1;
+        end
+      end
+    join
+  endtask
+
+  // an AXI4-Lite read of THRESHOLD with a reset started a given number of clk edges from its request
+  task automatic reset_during_read(input bit compute, input bit axi, input int offset, output logic [1:0] response);
+    logic [31:0] data;
+    wait_clocks(4);
+    @(posedge s_axi_aclk);
+    fork
+      begin
+        wait_clocks(6);
+        while (!s_axi_aresetn)
+          @(posedge s_axi_aclk);
+        axi_read(ADDR_THRESHOLD, data, response);
+      end
+      begin
+        wait_clocks(6 + offset);
+        reset_now(compute, axi);
+      end
+    join
+
+    // the first access after the reset
+    read_register(ADDR_THRESHOLD, data);
+    if (compute && data != THRESHOLD_RESET)
+      fail($sformatf("THRESHOLD %h after a compute reset during a read", data));
+  endtask
+
   // an AXI4-Lite write of CONTROL with a reset started a given number of clk edges after it
   task automatic reset_during_write(input bit compute, input bit axi, input int offset, input int data_delay,
                                     output bit took_effect, output logic [1:0] response);
@@ -2350,27 +2712,7 @@ module jcu_tb;
       axi_write(ADDR_CONTROL, {29'b0, ~old_value[2:0]}, 4'h1, response, 0, data_delay);
       begin
         wait_clocks(offset);
-        after_edge();
-        if (compute)
-          rst_n = 1'b0;
-        if (axi)
-          s_axi_aresetn = 1'b0;
-        fork
-          begin
-            if (compute) begin
-              repeat (RESET_CYCLES) @(posedge clk);
-              after_edge();
-              rst_n = 1'b1;
-            end
-          end
-          begin
-            if (axi) begin
-              repeat (AXI_RESET_CYCLES) @(posedge s_axi_aclk);
-              after_edge();
-              s_axi_aresetn = 1'b1;
-            end
-          end
-        join
+        reset_now(compute, axi);
       end
     join
 
@@ -2511,6 +2853,35 @@ module jcu_tb;
       reset_during_write(1'b1, 1'b1, offset, offset % 4, took_effect, response);
     $display("compute reset: SLVERR up to offset %0d, AXI4-Lite reset: writes take effect from offset %0d",
              last_error, first_effect);
+
+    // each reset started in each cycle of a register read crossing between the clocks
+    rready_percent = 100;
+    for (int resets = 1; resets <= 3; resets++) begin
+      string outcomes;
+      int errors;
+      int answered;
+      int abandoned;
+      outcomes = "";
+      errors = 0;
+      answered = 0;
+      abandoned = 0;
+      write_register(ADDR_THRESHOLD, random32(0));
+      for (int offset = -8; offset < 12; offset++) begin
+        reset_during_read(resets[0], resets[1], offset, response);
+        outcomes = {outcomes, response == RESP_OKAY ? " OKAY" : response == RESP_SLVERR ? " SLVERR" : " none"};
+        errors += response == RESP_SLVERR;
+        answered += response == RESP_OKAY;
+        abandoned += response != RESP_OKAY && response != RESP_SLVERR;
+        if (!resets[0])
+          write_register(ADDR_THRESHOLD, random32(0));
+      end
+      $display("%s reset from 8 edges ahead of a read request to 11 after it:%s",
+               resets == 1 ? "compute" : resets == 2 ? "AXI4-Lite" : "both", outcomes);
+      if (answered == 0 || (resets == 1 && (errors == 0 || abandoned != 0)) || (resets == 2 && errors != 0) ||
+          (resets != 1 && abandoned == 0))
+        fail("read sweep did not cover the outcomes of its reset");
+    end
+    rready_percent = 75;
 
     // a reset at its minimum length with a register write right behind it
     pulse_reset(1'b1, 1'b1);
