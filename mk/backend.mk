@@ -11,7 +11,7 @@ ECO_SPEF_FAST = $(call newer_spef,FF)
 
 export FUNC_SDC := $(abspath $(FUNC_SDC))
 
-.PHONY: cts route finish views eco
+.PHONY: cts route finish views eco picture
 cts: $(BUILD_DIR)/5_cts.odb
 route: $(BUILD_DIR)/6_route.odb
 finish: $(BUILD_DIR)/jcu.gds $(REPORTS)/final.png
@@ -102,3 +102,8 @@ $(ECO_DIR)/jcu.gds: $(ECO_DIR)/7_final.odb flow/stream.py
 	$(call stream_stage,$(ECO_DIR))
 
 $(ECO_DIR)/reports/final.png: $(ECO_DIR)/7_final.odb
+
+# the routed layout in the README, committed from the signed-off build
+picture: $(BUILD_DIR)/7_final.odb flow/picture.tcl
+	BUILD_DIR=$(BUILD_DIR) IMAGE=doc/images/jcu_routed.png QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl \
+	  2>&1 | tee $(LOGS)/7_picture.log
