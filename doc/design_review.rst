@@ -84,7 +84,7 @@ First review
      - 16 chains balanced to one flop cannot each stay inside one clock domain.
      - minor
      - 15 chains on ``clk`` balanced to one flop, one on ``clk_axi``.
-     - ``scripts/scan_shift.sh`` on the final netlist (run 004) and the floorplan and scan check in CI
+     - ``scripts/scan_shift.sh`` on the final netlist (runs 004 and 007) and the floorplan and scan check in CI
    * - DR-11
      - On the first edge after ``scan_en`` falls, the write path can write a shifted word into a
        table.
@@ -96,7 +96,7 @@ First review
        the chip.
      - minor
      - Drop is measured from supply bumps at the pitch that the specification states.
-     - Sign-off ``ir`` with ``power.sources`` at the bump positions, run 004 (open in ``signoff/pending``)
+     - Sign-off ``ir`` with ``power.sources`` along the strap under each bump pad, run 007: VSS 1.54%, VDD 3.36% (open in ``signoff/pending``)
 
 Second review
 -------------
@@ -137,7 +137,7 @@ Second review
      - serious
      - The arrivals may differ by at most 20 ps. The figure is added to setup and hold
        uncertainty between the clocks and handed to integration.
-     - Sign-off timing in ``func``, run 004, with the constraint in ``constraints/jcu_func.sdc``
+     - Sign-off timing in ``func``, runs 004 and 007, with the constraint in ``constraints/jcu_func.sdc``
    * - R2-5
      - A matrix dropped by a framing error leaves its table word unwritten, and the swap marks the
        whole set as loaded, so power-up contents are used without a flag.

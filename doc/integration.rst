@@ -118,10 +118,14 @@ Sign-off analyses the static drop for this feed with 2 mW for each SRAM (estimat
      - Limit
      - Figure
      - Run
-   * - Static, each rail, from the pads to the cells
+   * - Static, VDD, from the pads to the cells
      - 3% of the supply
-     - not yet measured with the pad feed
-     - to follow
+     - 3.36% (23.5 mV), below ``table0`` near the south-west corner
+     - 007
+   * - Static, VSS
+     - 3% of the supply
+     - 1.54% (10.7 mV)
+     - 007
 
 The 3% limit of the specification is the block's share of the drop. The drop in the chip's grid
 above M9 (bumps, redistribution and package) adds to it and must be budgeted by the chip.
@@ -133,8 +137,8 @@ Clocks
 by two, with its rising edges aligned with those of ``clk``. The block times the paths between the
 two clocks as synchronous paths and allows 20 ps of difference between the arrivals at its two
 clock ports, which it adds to their setup and hold uncertainty. The chip must deliver both clocks
-to every copy within that difference. The two trees inside the block are to be balanced to within
-30 ps of each other at every corner (see Open items). In scan shift both ports run at 100 MHz, and
+to every copy within that difference. The two trees inside the block are balanced to within 30 ps of
+each other (7.3 ps at SS in run 007). In scan shift both ports run at 100 MHz, and
 ``s_axi_aclk`` is not divided.
 
 The timing model gives the insertion delay of each tree as the clock tree path of its port. OpenSTA
@@ -311,7 +315,7 @@ checks. The top-level testbench compares every output of the RTL and the netlist
 Open items
 ----------
 
-Each item stands in ``signoff/pending`` with its figure, from run 004 unless noted.
+Each item stands in ``signoff/pending`` with its figure, from run 007.
 
 .. list-table::
    :header-rows: 1
@@ -319,22 +323,15 @@ Each item stands in ``signoff/pending`` with its figure, from run 004 unless not
    * - Item
      - Figure
      - What it means at the chip
-   * - Hold at FF and TT
-     - up to −39.7 ps at FF (16 endpoints), −21.1 ps at TT, in ``func`` and ``shift``
-     - The fast model carries the block's own hold misses, from the skew of the gated branches of
-       the routed ``clk`` tree
-   * - Clock port skew
-     - 6 of 517 port registers up to 98 ps from the mean ``clk`` arrival at SS, limit 50 ps
-     - The Jones port registers see up to 98 ps more clock latency than the budgets assume
-   * - Clock slew
-     - up to 262.9 ps at TT at 28 clock pins of the table write channel, limit 60 ps
-     - Inside the block only
-   * - Insertion delay of ``clk`` against ``clk_axi``
-     - 36.6 ps, limit 30 ps
-     - Adds to the 20 ps allowed between the clock ports on the chip
-   * - Static drop
-     - 4.00% on VDD and 3.30% on VSS in run 004, with one feed point a bump
-     - To be measured again with the pad feed above
+   * - Hold at FF
+     - up to −2.3 ps (5 endpoints) in ``func`` and ``shift``, from the event counters to the AXI4-Lite
+       read data register
+     - The fast model carries these misses on paths inside the block, between ``clk`` and
+       ``clk_axi``
+   * - Static drop on VDD
+     - 3.36%, limit 3%. VSS drops 1.54%
+     - The block takes more than its share of the drop near its south-west corner with the bump
+       plan above
    * - Width of T
      - the wordlength search selects Q5.17, and Q5.15 is kept
      - Array error up to 4.53 LSB of Q1.15, end-to-end RMS error 1.03 LSB

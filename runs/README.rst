@@ -77,8 +77,61 @@ Each run that decided something has a record beside this table. Slack is the wor
      -
      -
      -
+   * - 007
+     - 8654c3a
+     - GDS and sign-off (``make signoff``, clean clone)
+     - +25.6
+     - 0
+     - −2.3
+     - 0
+     - 0
+     - 64,915 placed
+     - 9,685
 
-``runs/signoff.csv`` holds the figures of run 004 as ``signoff run --record`` wrote them.
+``runs/signoff.csv`` holds the figures of run 007 as ``signoff run --record`` wrote them.
+
+Project checks
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Limit
+     - Run 004
+     - Run 007
+   * - Four-state reset (Icarus), control outputs known after reset
+     - none unknown
+     - pass
+     - pass
+   * - Scan shift through all 16 chains
+     - no broken chain
+     - pass
+     - pass
+   * - Array register sinks on the final database
+     - at most 24
+     - 20
+     - 20
+   * - Array clones equivalent
+     - every clone
+     - 548 proved
+     - pass
+   * - Starting utilization
+     - 54%
+     - 53.9%
+     - 53.9%
+   * - SLVT share of cells
+     - at most 35%
+     - 26.5%
+     - 26.9%
+   * - Mean insertion delay, ``clk`` against ``clk_axi``
+     - within 30 ps
+     - 36.6 ps
+     - 7.3 ps
+   * - Views: ports of LEF, Liberty and netlists agree, every arc timed
+     - no fault
+     - not run
+     - pass (525 port bits)
 
 Open items
 ----------
@@ -95,4 +148,4 @@ at 1). No test at the ports can catch them at ``NUM_CMUL`` = 4, for the reasons 
 limits of the coverage in ``doc/design_review.rst``. The default draw has no survivor with the
 present testbench.
 
-The misses of run 004 are listed in ``signoff/pending``.
+The misses of run 007 are listed in ``signoff/pending``.
