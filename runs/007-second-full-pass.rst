@@ -48,7 +48,7 @@ Diagnosis
   in the compute domain. The route stage repaired hold on global-route wires with a 15 ps margin,
   where ``clk`` minus ``clk_axi`` read +32.3 ps. Extracted, the long ``clk`` tree is 55 ps faster
   and ``clk_axi`` 16 ps, so these paths lost about 40 ps. The ECO stage repairs on the extracted
-  wires, and run 008 tried it on this layout.
+  wires, and run 008 tried it on this layout without finishing.
 - **IR drop**: the worst VDD point lies below ``table0``, in the corner farthest from the VDD
   pads. VDD has 8 pads over the die against 12 for VSS, because the 50 um lattices fall that way
   on a 207 by 130 um die. The grid has to carry more current along the VDD straps, so wider or
@@ -59,4 +59,18 @@ Diagnosis
 Project checks
 --------------
 
-See the table in ``runs/README.rst``.
+All eight pass (four-state reset, scan shift, array sinks 20, array clones, starting utilization
+53.9%, SLVT 26.9%, insertion difference 7.3 ps, views). See the table in ``runs/README.rst``.
+
+Release run
+-----------
+
+After the figures were recorded, ``signoff run --release`` ran on the same build with the
+testbench of commit 3367a8d::
+
+    PASS  record       18 of 18 items passed
+    SIGNOFF FAIL jcu (not signed off): 27 passed; failed: ir, slack; not applicable: frozen,
+    antenna, rebuilt, levels, faults
+
+The release bars admit no open item, so the two pending misses fail it, and every other check
+passes.

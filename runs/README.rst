@@ -87,6 +87,16 @@ Each run that decided something has a record beside this table. Slack is the wor
      - 0
      - 64,915 placed
      - 9,685
+   * - 008
+     - 8654c3a
+     - ECO on the run 007 layout, stopped in detailed route
+     -
+     -
+     -
+     -
+     - 569 (unfinished)
+     -
+     -
 
 ``runs/signoff.csv`` holds the figures of run 007 as ``signoff run --record`` wrote them.
 

@@ -7,69 +7,104 @@ station Jones matrices arrive raw from the calibration solver and are inverted o
 256x128 SRAM tables, an active and a shadow set. The block is a flat ASAP7 hard macro closed at
 1.0 GHz at SS (0.63 V, 100 C), and the correlator chip carries 16 copies.
 
-![Placed jcu at commit 524d92b, cells coloured by unit: the four SRAMs in two facing pairs at the north edge, the correction array in the center and the band under them, the determinant-reciprocal unit between the pairs, the output buffer on the east edge](doc/images/jcu_placed.png)
+![Routed jcu from run 007: the four SRAMs in two facing pairs along the north edge, the Jones and AXI4-Lite pins between the pairs, visibilities in on the west edge and corrected matrices out on the east edge, M8 and M9 supply straps over the whole block](doc/images/jcu_routed.png)
 
-**Status: not signed off.** The first full pass from a clean checkout to GDS ran `signoff` in both
-modes (run 004 at commit 02068be): DRC, LVS, equivalence, gate simulation, crossings, coverage,
-mutants, power and electrical pass, and the misses are hold at FF, clock port skew and clock slew,
-all from the skew of the routed clock tree's gated branches. Each miss stands in `signoff/pending`
-with its figure.
+**Status: not signed off.** The second full pass from a clean checkout to GDS (run 007, layout of
+commit 8654c3a) passes every sign-off check in both modes but two: hold at FF misses by 2.3 ps at
+5 endpoints, and the static drop on VDD is 3.36% against 3%. Both stand in `signoff/pending` with
+their figures and causes. Every project check passes. Release 1.0 is built from this layout (see
+below).
 
-The RTL is frozen from commit bb21387. From there an RTL change needs a reason from a report, a
-review or a failing test. The outline is fixed at 207.414 x 130.410 um (27,048.9 um2), derived in
-the specification.
+The RTL is frozen from commit bb21387, and the outline is fixed at 207.414 x 130.410 um
+(27,048.9 um2), derived in the specification.
 
 ## Targets
 
-Figures come from run 004 (`make signoff` on a clean clone of 02068be) unless the row names another
-run. The SRAM has only a typical timing view, so slack on paths through it is an estimate.
+Figures come from run 007 (`make signoff` on a clean clone of commit 8654c3a) unless the row names
+another run. The SRAM has only a typical timing view, so slack on paths through it, and the power,
+are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput | 250 M matrices/s | 250.0 | 004, bench `workload` |
-| Latency, input to first direction | at most 20 cycles, constant | 18 on every output | 004, bench `dircount`, `workload` |
-| Setup at SS, routed, extracted | 0 ps | +14.0 ps | 004 |
-| Hold at FF, routed, extracted | 0 ps | −39.7 ps (16 endpoints) | 004 |
-| Clock port skew at SS | within 50 ps of the mean | 98 ps (6 of 517 port registers) | 004 |
-| Clock slew at TT | at most 60 ps | 262.9 ps (28 pins) | 004 |
-| Insertion delay, `clk` against `clk_axi` | within 30 ps | 36.6 ps | 004 |
-| Outline | 1.6:1, 54% starting utilization | 207.414 x 130.410 um, 53.9% | 004 |
-| SLVT share | at most 35% of cells | 26.5% | 004 |
-| Array register fanout | at most 24 sinks, clones equivalent | 20, 548 copies proved | 004 |
-| Static IR drop | at most 3% per rail | VDD 4.00%, VSS 3.30%, with one feed point a bump moved onto the straps (estimate, 2 mW an SRAM) | 004 |
-| Power, workload at 1 GHz | | 48.5 mW (estimate, typical-only SRAM view) | 004 |
-| Size | about 50,000 placed cells (estimate) | 66,090 after synthesis (60,610 without unread buffers) | 004 |
-| DRC, LVS | no marker beyond a stock block's | pass | 004 |
-| Sign-off, `func` and `shift` | SIGNOFF PASS | SIGNOFF FAIL, misses in `signoff/pending` | 004 |
+| Throughput | 250 M matrices/s | 250.0 | 007, bench `workload` |
+| Latency, input to first direction (item 4) | at most 20 cycles, constant | 18 on every output, every direction count, both table parities, with table updates and swaps in traffic | 007, bench `workload`, `dircount`, `swap` |
+| Setup at SS, routed, extracted | 0 ps | +25.6 ps | 007 |
+| Hold at FF, routed, extracted | 0 ps | −2.3 ps (5 endpoints, clk to clk_axi) | 007 |
+| Clock port skew | within 50 ps of the mean | 37.5 ps | 007 |
+| Clock slew at TT | at most 60 ps | 37.1 ps | 007 |
+| Insertion delay, `clk` against `clk_axi` | within 30 ps | 7.3 ps | 007 |
+| Outline | 1.6:1, 54% starting utilization | 207.414 x 130.410 um, 53.9% (58.6% final) | 007 |
+| Layers | signals M1 to M7, M8 and M9 power only | as required | 007 |
+| SLVT share | at most 35% of cells | 26.9% | 007 |
+| Array register fanout (item 7) | at most 24 sinks, clones equivalent | 20 sinks, every clone proved equivalent | 007 |
+| Static IR drop | at most 3% per rail | VDD 3.36%, VSS 1.54% (estimate, 2 mW an SRAM) | 007 |
+| Power, workload at 1 GHz | | 48.6 mW (estimate, typical-only SRAM view) | 007 |
+| Size | about 50,000 placed cells (estimate) | 66,090 after synthesis, 64,915 placed with taps, fill aside | 007 |
+| DRC, LVS | no marker beyond a stock block's | pass | 007 |
+| Sign-off, `func` and `shift` | SIGNOFF PASS | SIGNOFF FAIL, misses in `signoff/pending` | 007 |
 
 The planned size was corrected from the first synthesis, as the specification explains.
+
+## Release 1.0
+
+Release 1.0 is the commit that adds this section. Its flow is that of commit 8654c3a, and its
+layout, views and figures come from run 007. `signoff run signoff/jcu.toml --release` on that
+build, with this commit's testbench, gave:
+
+```
+SIGNOFF FAIL jcu (not signed off): 27 passed; failed: ir, slack; not applicable: frozen, antenna, rebuilt, levels, faults
+```
+
+The release bars admit no open item, so the two listed misses fail it:
+
+| Miss | Best figure | Cause and next step |
+|---|---|---|
+| Hold at FF, `func` and `shift` | −2.3 ps at 5 endpoints, −6.4 ps in all (run 007) | clk to clk_axi paths into the AXI4-Lite read data register, repaired on global-route wires that read the clk tree 40 ps late. An ECO round on the extracted block (run 008) needs a route that does not stop on pin access. |
+| Static drop on VDD | 3.36% against 3% (VSS 1.54%, run 007) | The south-west corner is farthest from the 8 VDD pads. Wider or denser M8 and M9 straps, from the power grid stage on. |
+
+Every other sign-off check passes in both modes, the recorded figures among them, and so does
+every project check. The block is handed over with these two misses, as the integration notes
+state.
 
 ## Using it
 
 The tools are those installed on the ASAP7 flow machine: OpenROAD-flow-scripts in `$FLOW_HOME`,
 OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout, and the sign-off command
-`signoff`, which judges the block and is configured in `signoff/jcu.toml`.
+`signoff`, which judges the block and is configured in `signoff/jcu.toml`. The project needs
+`signoff` and does not replace any of its checks.
 
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: sign-off checks lock, design, bench, mutants and coverage, the unit and script tests, the flow through placement, the early sign-off and the floorplan and scan check (about 17 minutes) |
 | `make synth`, `floorplan`, `pdn`, `place` | The flow through placement, into `build/jcu/` |
 | `make cts`, `route`, `finish`, `views` | Clock tree, routing, GDS and the hand-off views |
-| `make signoff` | Rebuilds everything and runs `signoff` and the project's own checks |
+| `make eco` | A repair round on the extracted final database, into `build/jcu/eco/` |
+| `make signoff` | Rebuilds everything and runs `signoff` and the project's own checks (about 100 minutes, 25 GB in detailed routing) |
+| `make picture` | The layout picture above, from the final database |
 
 A stage runs again only when the content of its inputs changes.
+
+## Hand-off
+
+`make views` writes the views for the chip into `build/jcu/views/`: the GDS with the SRAM and cell
+layouts merged, the LEF abstract, Liberty models at SS, TT and FF, the netlist with and without
+supply pins and physical cells, SPEF for each corner, and the SDC of `func` and `shift`.
+`scripts/check_views.tcl` holds their ports against each other. The integration notes
+(`doc/integration.rst`) give the placement of the copies, pins, supply and bump plan, clocks,
+resets, scan chains, port budgets and the open items. The reference model
+(`model/jcu_model_pkg.sv`) and the format table of the specification are the arithmetic reference.
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
-| `doc/` | Specification, interface, design review, wordlength search |
+| `doc/` | Specification, interface, integration notes, design review, wordlength search |
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `model/` | Bit-exact reference model, SRAM behavioural model, wordlength search |
 | `tb/` | Top-level testbench |
 | `tests/` | Unit tests, model test, script tests, and the cases they use |
 | `constraints/` | SDC for `func`, `shift` and the flow |
-| `flow/` | ORFS synthesis settings and the Tcl stages from floorplan to GDS |
+| `flow/` | ORFS synthesis settings and the Tcl stages from floorplan to GDS and the ECO |
 | `scripts/` | The project's own checks of targets that `signoff` does not measure |
 | `signoff/` | Sign-off configuration, locked limits, open items |
 | `runs/` | Run table and records |
