@@ -79,7 +79,7 @@ OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout, and the s
 | `make synth`, `floorplan`, `pdn`, `place` | The flow through placement, into `build/jcu/` |
 | `make cts`, `route`, `finish`, `views` | Clock tree, routing, GDS and the hand-off views |
 | `make eco` | A repair round on the extracted final database, into `build/jcu/eco/` |
-| `make signoff` | Rebuilds everything and runs `signoff` and the project's own checks (about 100 minutes, 25 GB in detailed routing) |
+| `make signoff` | Rebuilds everything and runs `signoff` and the project's own checks (about 75 minutes on 8 threads, 25 GB in detailed routing) |
 | `make picture` | The layout picture above, from the final database |
 
 A stage runs again only when the content of its inputs changes.
