@@ -47,9 +47,9 @@ The planned size was corrected from the first synthesis, as the specification ex
 
 ## Release 1.0
 
-Release 1.0 is the commit that adds this section. Its flow is that of commit 8654c3a, and its
-layout, views and figures come from run 007. `signoff run signoff/jcu.toml --release` on that
-build, with this commit's testbench, gave:
+Release 1.0 is the commit tagged `v1.0`. Its flow is that of commit 8654c3a, and its layout,
+views and figures come from run 007. `signoff run signoff/jcu.toml --release` on that build, with
+the testbench of this release, gave:
 
 ```
 SIGNOFF FAIL jcu (not signed off): 27 passed; failed: ir, slack; not applicable: frozen, antenna, rebuilt, levels, faults
