@@ -27,9 +27,20 @@ every gcell in its first iteration, and each pass found a new such pin.
 An earlier trial on the layout of run 005 (4 threads) inserted 9 hold buffers, met DRT-1231 once
 and was stopped in its second pass for the memory of the run 007 route beside it (see run 007).
 
+Second trial
+------------
+
+A copy of the stage that also destroyed the wires of every cell within 1 um of a new cell (763
+nets, clock nets aside) ran on the same layout at 8 threads. It stopped on the same two pins in
+the same order, ``array/c_line[201]`` and ``out_buffer/storage[8].word[39]``, both on the SE pin
+and each cleared only once its own scan-enable net (``net816``, ``net1073``) lost its wires. It was
+stopped after 14 minutes, and the change was not kept. The pins that lose their access are on the
+long scan-enable nets, not next to the new cells.
+
 Next step
 ---------
 
-Before the first detailed route, the stage should destroy the wires of every net with a pin
-within a few sites of a new or moved cell, so that one pass routes them all. The ECO then joins
-``make signoff`` between the route and finish stages. Neither is done yet.
+Either destroy the wires of the scan-enable and other high-fanout nets that pass the new cells
+before the first route, or destroy every signal wire and route again on the kept guides, which
+takes about as long as one pass. The ECO then joins ``make signoff`` between the route and finish
+stages. Neither is done yet.
