@@ -162,7 +162,9 @@ foreach gate [$block getInsts] {
 }
 
 # repair
-repair_timing -setup -repair_tns 100 -verbose
+# Rebuffering reads the nets' global routes, which a routed database no longer holds in full, and
+# stopped the stage with RSZ-0074 in run 010. The setup repair here only sizes, swaps Vt and swaps pins.
+repair_timing -setup -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
 # The flow's extraction and sign-off's gave the same worst hold slack at FF in run 007 (-2.3 ps),
 # so a small margin suffices, and every cell added here costs a detailed route.

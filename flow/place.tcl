@@ -8,8 +8,11 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 
 # global placement
+# At a density of 0.60 the placer spread the multipliers of the determinant-reciprocal unit into the
+# channels west of the SRAMs, and paths across an SRAM were routed round it (runs/011). At 0.85 the
+# unit stays in the central channel.
 remove_buffers
-global_placement -timing_driven -routability_driven -density 0.60
+global_placement -timing_driven -routability_driven -density 0.85
 
 source flow/scan_stitch.tcl
 
