@@ -104,26 +104,17 @@ while { [llength $nets] } {
   }
 }
 
-# The tree builder balances the clock gates against the registers with the buffers that feed the
-# gates, so those are left where it put them.
+# The buffer that drives a clock gate stays where the tree builder put it, beside the gate. The
+# buffers above it may move, since a trunk left on an SRAM was routed round it (runs/009).
 set gate_feeds {}
 foreach inst [$block getInsts] {
   if { ![string match ICG* [[$inst getMaster] getName]] } {
     continue
   }
-  set net [[$inst findITerm CLK] getNet]
-  while { 1 } {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if { [$iterm isOutputSignal] } {
-        set driver [$iterm getInst]
-      }
+  foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+    if { [$iterm isOutputSignal] && [dict exists $tree [$iterm getInst]] } {
+      dict set gate_feeds [$iterm getInst] 1
     }
-    if { $driver eq "" || ![dict exists $tree $driver] || [dict exists $gate_feeds $driver] } {
-      break
-    }
-    dict set gate_feeds $driver 1
-    set net [[$driver findITerm A] getNet]
   }
 }
 foreach buffer [dict keys $gate_feeds] {
@@ -327,6 +318,79 @@ foreach inst $rams {
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+detailed_placement
+estimate_parasitics -placement
+
+# gated subtrees against the free tree
+# The tree builder balances the subtrees under the clock gates only coarsely. In a trial of
+# runs/011 the product registers of the determinant-reciprocal unit were clocked 65 ps ahead of the
+# operand registers that feed them. A gate whose registers arrive on average more than 15 ps ahead of the
+# free registers of clk gets a buffer on its clock input, up to four, measured again after each.
+# Registers behind a gate whose enable is tied high carry no clock in the flow's timing and count
+# for nothing here.
+proc mean_arrival { registers } {
+  set sum 0.0
+  set count 0
+  foreach register $registers {
+    set arrival [get_property [get_pins $register/CLK] arrival_max_rise]
+    if { [string is double -strict $arrival] && $arrival < 1e6 } {
+      set sum [expr { $sum + $arrival }]
+      incr count
+    }
+  }
+  return [expr { $count ? $sum / $count : "" }]
+}
+
+set free {}
+set gated {}
+set nets [list [list [[$block findBTerm clk] getNet] ""]]
+while { [llength $nets] } {
+  set nets [lassign $nets entry]
+  lassign $entry net gate
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if { [string match BUF* [$master getName]] } {
+      lappend nets [list [[$inst findITerm Y] getNet] $gate]
+    } elseif { [string match ICG* [$master getName]] } {
+      lappend nets [list [[$inst findITerm GCLK] getNet] [$inst getName]]
+    } elseif { [$master isSequential] && [[$iterm getMTerm] getName] eq "CLK" } {
+      if { $gate eq "" } {
+        lappend free [$inst getName]
+      } else {
+        dict lappend gated $gate [$inst getName]
+      }
+    }
+  }
+}
+
+set free_mean [mean_arrival $free]
+set delayed 0
+dict for {gate registers} $gated {
+  set gate_mean [mean_arrival $registers]
+  if { $gate_mean eq "" } {
+    puts "$gate: no clock arrives in the flow's timing"
+    continue
+  }
+  set early [expr { $free_mean - $gate_mean }]
+  set count 0
+  while { $early > 15 && $count < 4 } {
+    set clock_net [[[$block findInst $gate] findITerm CLK] getNet]
+    set box [[$block findInst $gate] getBBox]
+    set name clock_gate_delay_[incr delayed]
+    insert_buffer -net [get_nets [$clock_net getName]] -load_pins [get_pins $gate/CLK] \
+      -buffer_cell BUFx4_ASAP7_75t_L -buffer_name $name -net_name $name \
+      -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
+    estimate_parasitics -placement
+    incr count
+    set early [expr { $free_mean - [mean_arrival $registers] }]
+  }
+  puts [format "%s: %d registers, %.1f ps ahead of the free mean of %.1f ps after %d buffers" $gate \
+    [llength $registers] $early $free_mean $count]
+}
 detailed_placement
 estimate_parasitics -placement
 
