@@ -177,15 +177,6 @@ repair_timing -hold -hold_margin 2 -verbose
 proc is_spacer { inst } {
   return [expr { [[$inst getMaster] getType] eq "CORE_SPACER" }]
 }
-set dbu [$block getDbUnitsPerMicron]
-set reach_x [expr { round(3.0 * $dbu) }]
-set reach_y [expr { round(0.27 * $dbu) }]
-set spacers {}
-foreach inst [$block getInsts] {
-  if { [is_spacer $inst] } {
-    lappend spacers $inst
-  }
-}
 set repaired {}
 foreach inst [$block getInsts] {
   set inst_name [$inst getName]
@@ -196,33 +187,52 @@ foreach inst [$block getInsts] {
     lappend repaired [$inst getBBox]
   }
 }
-set freed 0
-foreach spacer $spacers {
-  set box [$spacer getBBox]
-  foreach room $repaired {
-    if { [$box xMax] > [$room xMin] - $reach_x && [$box xMin] < [$room xMax] + $reach_x
-         && [$box yMax] > [$room yMin] - $reach_y && [$box yMin] < [$room yMax] + $reach_y } {
-      odb::dbInst_destroy $spacer
-      incr freed
-      break
+
+proc take_out_spacers { block repaired reach_x reach_y } {
+  set freed 0
+  foreach inst [$block getInsts] {
+    if { ![is_spacer $inst] } {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach room $repaired {
+      if { [$box xMax] > [$room xMin] - $reach_x && [$box xMin] < [$room xMax] + $reach_x
+           && [$box yMax] > [$room yMin] - $reach_y && [$box yMin] < [$room yMax] + $reach_y } {
+        odb::dbInst_destroy $inst
+        incr freed
+        break
+      }
     }
   }
+  return $freed
 }
-puts "eco: [llength $repaired] cells added or resized, $freed fill and decap cells taken out around them"
 
-# Only new and resized cells may move, so every other cell is locked around the legalizer.
-set locked {}
-foreach inst [$block getInsts] {
-  set inst_name [$inst getName]
-  if { [dict exists $before $inst_name] && [lindex [dict get $before $inst_name] 0] eq [[$inst getMaster] getName]
-       && [$inst getPlacementStatus] eq "PLACED" } {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+# Only new and resized cells may move, so every other cell is locked around the legalizer. Where
+# the room freed is too small for them (DPL-0036, runs/011: one hold buffer with two fill cells
+# freed), fill and decap cells are taken out further away, up to 30 um and six rows.
+set dbu [$block getDbUnitsPerMicron]
+foreach {reach rows} {3.0 1 10.0 3 30.0 6} {
+  set freed [take_out_spacers $block $repaired [expr { round($reach * $dbu) }] [expr { round($rows * 0.27 * $dbu) }]]
+  puts "eco: [llength $repaired] cells added or resized, $freed fill and decap cells taken out within $reach um and $rows rows"
+  set locked {}
+  foreach inst [$block getInsts] {
+    set inst_name [$inst getName]
+    if { [dict exists $before $inst_name] && [lindex [dict get $before $inst_name] 0] eq [[$inst getMaster] getName]
+         && [$inst getPlacementStatus] eq "PLACED" } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set failed [catch { detailed_placement } message]
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  if { !$failed } {
+    break
   }
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
+if { $failed } {
+  error $message
 }
 
 # wires of touched nets
