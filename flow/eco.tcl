@@ -286,11 +286,12 @@ filler_placement $fill
 global_connect
 
 # detailed route
-# On a routed block the router can stop with DRT-1231 on a scan pin of a flop that the ECO did not
-# touch, and only that net losing its wires has cleared it (runs/008). Each stop costs about five
-# minutes, so the stage widens the reroute at each one: the named net and every scan-enable net
+# On a routed block the router can stop with DRT-1231 on pins of flops that the ECO did not touch,
+# and only those nets losing their wires has cleared it (runs/008). Each stop costs five to ten
+# minutes, so the stage widens the reroute at each one: the named nets and every scan-enable net
 # first, then every scan-input net as well, and at the last every signal wire outside the clock
-# nets, from the kept guides.
+# nets, from the kept guides. The router names escaped instances, which the database holds either
+# way (runs/011).
 proc destroy_wires { nets } {
   set count 0
   foreach net $nets {
@@ -330,16 +331,20 @@ while { 1 } {
   if { !$failed } {
     break
   }
-  if { $attempts >= [llength $widen]
-       || ![regexp {DRT-1231\] Pin (\S+)/([^/\s]+) does not have access point} $route_log -> inst_name pin_name] } {
+  set named {}
+  foreach {match inst_name pin_name} [regexp -all -inline {DRT-1231\] Pin (\S+)/([^/\s]+) does not have access point} $route_log] {
+    set inst [$block findInst $inst_name]
+    if { $inst eq "NULL" } {
+      set inst [$block findInst [string map {\\ {}} $inst_name]]
+    }
+    if { $inst ne "NULL" && [$inst findITerm $pin_name] ne "NULL" && [[$inst findITerm $pin_name] getNet] ne "NULL" } {
+      lappend named [[$inst findITerm $pin_name] getNet]
+    }
+  }
+  if { $attempts >= [llength $widen] || ![llength $named] } {
     error $message
   }
-  set inst_name [string map {\\ {}} $inst_name]
-  set nets {}
-  set inst [$block findInst $inst_name]
-  if { $inst ne "NULL" && [$inst findITerm $pin_name] ne "NULL" && [[$inst findITerm $pin_name] getNet] ne "NULL" } {
-    lappend nets [[$inst findITerm $pin_name] getNet]
-  }
+  set nets $named
   set step [lindex $widen $attempts]
   if { $step eq "all" } {
     set nets [$block getNets]
@@ -347,7 +352,7 @@ while { 1 } {
     lappend nets {*}[scan_nets $block $step]
   }
   incr attempts
-  puts "eco: $inst_name/$pin_name has no access point, the wires of [destroy_wires $nets] nets are routed again ($step)"
+  puts "eco: [llength $named] pins without an access point, the wires of [destroy_wires $nets] nets are routed again ($step)"
 }
 
 check_antennas -report_file $reports/eco_antennas.txt
