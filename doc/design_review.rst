@@ -207,7 +207,7 @@ Fourth review: the clock plan
 -----------------------------
 
 The clock plan of the specification was reviewed against the requirements with the sign-off
-report of run 009 (T in Q5.15). The serious findings stand open for the next tree.
+report of run 009 (T in Q5.15). R4-1 and R4-2 were fixed for run 011, and R4-3 stays open.
 
 .. list-table::
    :header-rows: 1
@@ -224,15 +224,19 @@ report of run 009 (T in Q5.15). The serious findings stand open for the next tre
        35 fF once routed round an SRAM, and the worst setup path at SS (determinant-reciprocal
        unit, ``product`` to ``element``) missed by 36.1 ps with the capture clock 123 ps early.
      - serious
-     - Open. Exempt only the last buffer ahead of each gate, and balance the gate tree again after
-       the moves. The ECO mends the path by sizing (run 009, +10.5 ps before its route).
+     - Fixed. Only the buffer that drives a gate is exempt, and the gated subtrees are balanced
+       after the moves (R4-2). Run 011 routed with +7.3 ps of setup at SS on the route stage's
+       extraction (run 010: −84.3 ps).
      - Setup at SS in sign-off, runs 009 and 010
    * - R4-2
      - No skew target for gated against free branches, and no trim after routing. The ``clk``
        arrivals at SS spread from 286 to 473 ps in run 009.
      - serious
-     - Open. A target of ±40 ps for each gated subtree's mean against the free mean, on extracted
-       wires, with a trim at the ECO by whole buffers on the gate's feed.
+     - Fixed. After the tree, a gate whose registers arrive more than 15 ps ahead of the free mean
+       gets up to four buffers on its clock input, and the ECO adds buffers by slack. In run 011
+       the gated means lie from 11 ps ahead of to 37 ps behind the free mean of 360.5 ps (SS,
+       route stage's extraction), within the ±40 ps target, and every ``clk`` register from 335 to
+       402 ps (run 009: 286 to 473 ps).
      - Sign-off ``clock_skew_ns``, recorded with each run
    * - R4-3
      - The ECO repairs hold with 2 ps of margin, while the chip's flat timing reads hold 4 to

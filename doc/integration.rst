@@ -120,12 +120,12 @@ Sign-off analyses the static drop for this feed with 2 mW for each SRAM (estimat
      - Run
    * - Static, VDD, from the pads to the cells
      - 3% of the supply
-     - 1.95% (13.6 mV), on the west edge
-     - 009
+     - 1.82% (12.7 mV), on the west edge
+     - 011
    * - Static, VSS
      - 3% of the supply
-     - 0.94% (6.6 mV)
-     - 009
+     - 1.17% (8.2 mV)
+     - 011
 
 The 3% limit of the specification is the block's share of the drop. The drop in the chip's grid
 above M9 (bumps, redistribution and package) adds to it and must be budgeted by the chip.

@@ -503,9 +503,12 @@ its defaults and repairs long clock nets itself.
 
 The gates serve the wide data registers that load on an enable. No gate is cloned or placed by
 region. The tree builder gives each gate output a subtree and puts the gates on a separate tree,
-which it balances against the free registers of ``clk`` through the buffers that feed the gates.
-Those buffers stay where the tree builder puts them. The correction array, the sequencer, the
-register block and the control state of the units are on free branches.
+which it balances against the free registers of ``clk`` only coarsely. Once the tree is built,
+each gate whose registers arrive on average more than 15 ps ahead of the free registers gets a
+``BUFx4_ASAP7_75t_L`` on its clock input, up to four, and the arrivals are measured again after
+each. The ECO stage adds the same buffers on extracted wires to a gate whose registers capture
+with less than 5 ps of setup while the paths they launch keep 40 ps. The correction array, the
+sequencer, the register block and the control state of the units are on free branches.
 
 .. list-table::
    :header-rows: 1
@@ -559,8 +562,9 @@ stage therefore corrects the ``clk`` tree in three steps:
 - A buffer whose driver stands across an SRAM is fed from the nearest driver on its side with the
   same level, the same gate and an arrival within 15 ps. A driver left without loads is removed.
 
-The buffers that feed the gates are left out of these steps. In run 007 the stage moved 150
-buffers and fed 28 from their side.
+The buffer that drives a gate is left out of these steps, so that it stays beside its gate. The
+buffers above it take part, because a trunk to a gate left on an SRAM was routed round it in
+run 009. In run 007 the stage moved 150 buffers and fed 28 from their side.
 
 The paths between the two clocks are timed as synchronous, so the trees are balanced once built.
 Their mean arrivals at SS are compared with clock wires of 0.12 fF/um, the capacitance of the
@@ -571,7 +575,7 @@ the means again on extracted wires and shortens or lengthens the chain at ``s_ax
 buffers when they miss it. This keeps the trees well inside the limit on their insertion delays
 given under Clocks, resets and modes.
 
-The tree stage sets no slew or skew target and times only the slow and fast corners. The tree is
+The tree stage sets no slew target and times only the slow and fast corners. The tree is
 held to the limits below, which sign-off checks. Figures from global-route wires read about 50 ps
 slower on average than extracted ones.
 
@@ -589,10 +593,12 @@ slower on average than extracted ones.
      - within 5% of the period (50 ps on ``clk``, 100 ps on ``clk_axi``)
      - run 005 (SS): 96.4 ps, 6 of 517 over. Run 006 (variant C, SS, global route): +45.2 ps.
        Run 007: within the limit.
-   * - Skew of ``clk``, gated and free branches together
-     - no target
+   * - Mean of each gated subtree against the mean of the free registers of ``clk``, SS
+     - within ±40 ps on extracted wires (target)
      - run 005 (SS, extracted): gated registers at 308 to 396 ps, free ones at 342 to 449 ps,
-       mean arrival 352 ps. Run 006 (variant C, SS, global route): 181.3 ps.
+       mean arrival 352 ps. Run 006 (variant C, SS, global route): 181.3 ps. Run 011 (route stage's
+       extraction): −11.3 to +36.6 ps against a free mean of 360.5 ps, all registers at 335 to
+       402 ps.
    * - Mean insertion, ``clk`` minus ``clk_axi``, SS
      - within 12 ps after the tree and after the ECO (target)
      - run 005: −15.0 ps. Run 007: −7.3 ps (358.6 and 365.9 ps, and 206.1 and 212.1 ps at FF).
@@ -647,6 +653,9 @@ standard cells (run 003) and 5,618 um\ :sup:`2` of SRAM, the core is 14,190 / 0.
 adds a margin of 1.08 um on each side for the pins, 207.414 by 130.410 um (27,048.9 um\ :sup:`2`).
 These figures are fixed, so a later netlist keeps the outline and shows its own starting
 utilization, which must stay within two points of 54%. With T in Q5.17 it is 55.3% (run 010).
+The placer works to a local density of 0.85. At 0.60 it spread the determinant-reciprocal unit
+into the channels west of the SRAMs, and its paths across an SRAM were routed round the macro
+(run 010, −104.5 ps at SS at global route, against −6.0 ps at 0.85 in a trial of run 011).
 
 Each SRAM pair takes two macros of 16.72 um, a channel of 20 um between their pin sides and a
 column of 20 um to the core edge, 73.4 um in all. The channel is wider than the 16 um minimum so

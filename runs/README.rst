@@ -117,8 +117,18 @@ Each run that decided something has a record beside this table. Slack is the wor
      - 0
      - 62,870 synthesized
      - 
+   * - 011
+     - 0f813a1, 112484f, 2135748
+     - sign-off of the route database (ECO route stopped on DRT-1231)
+     - +7.3
+     - 0.0
+     - +0.6
+     - 0
+     - 0
+     - 62,954 synthesized (sign-off's count), 66,698 placed
+     - 9,991
 
-``runs/signoff.csv`` holds the figures of run 007 as ``signoff run --record`` wrote them.
+``runs/signoff.csv`` holds the figures of run 011 as ``signoff run --record`` wrote them.
 
 Project checks
 --------------

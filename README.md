@@ -7,42 +7,40 @@ station Jones matrices arrive raw from the calibration solver and are inverted o
 256x128 SRAM tables, an active and a shadow set. The block is a flat ASAP7 hard macro closed at
 1.0 GHz at SS (0.63 V, 100 C), and the correlator chip carries 16 copies.
 
-![Routed jcu from run 007: the four SRAMs in two facing pairs along the north edge, the Jones and AXI4-Lite pins between the pairs, visibilities in on the west edge and corrected matrices out on the east edge, M8 and M9 supply straps over the whole block](doc/images/jcu_routed.png)
+![Routed jcu from run 011: the four SRAMs as columns across the core, the determinant-reciprocal unit in the channel between the two pairs, the Jones and AXI4-Lite pins on the north edge between the pairs, visibilities in on the west edge and corrected matrices out on the east edge, M8 and M9 supply straps over the whole block](doc/images/jcu_routed.png)
 
-**Status: not signed off.** T now runs in Q5.17, as the wordlength search selects, and the outline
-is fixed at 207.414 x 130.410 um (27,048.9 um2). The first pass of this RTL (run 010, commit
-1004187) routed clean but misses setup at SS by 84.3 ps and hold at FF by 11.3 ps on the route
-stage's extraction, and its ECO stage stopped on RSZ-0074, so it has no layout or sign-off verdict.
-The last complete layout, of the previous RTL (run 009, T in Q5.15), passed every sign-off check but
-setup (−36.1 ps at SS): IR drop 1.95% on VDD and 0.94% on VSS, hold +2.4 ps at FF. The targets
-table and release 1.0 below are from run 007 and the RTL of that release. The worst setup paths
-sit between clock gates of the determinant-reciprocal unit, open findings R4-1 and R4-2 of the
-clock plan's review in `doc/design_review.rst`.
+**Status: not signed off.** T runs in Q5.17, as the wordlength search selects, and the outline is
+fixed at 207.414 x 130.410 um (27,048.9 um2). Run 011 (`runs/011-placement-density-and-gate-balance.rst`)
+meets setup at SS (+7.3 ps) and hold at FF (+0.6 ps), IR drop, clock skew and slew, and every
+project check. It misses the 320 ps transition limit on 15 signal pins at SS (342.7 ps at worst),
+listed in `signoff/pending`. Its sign-off verdict is of the route database, because the ECO
+stage's route stopped on DRT-1231 at pins that it had not touched and was not finished.
 
 ## Targets
 
-Figures come from run 007 (`make signoff` on a clean clone of commit 8654c3a) unless the row names
-another run. The SRAM has only a typical timing view, so slack on paths through it, and the power,
-are estimates.
+Figures come from run 011 (`make signoff` in a clean clone through the route stage, commits
+0f813a1 to 2135748, and sign-off of the route database) unless the row names another run. The
+SRAM has only a typical timing view, so slack on paths through it, and the power, are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput | 250 M matrices/s | 250.0 | 007, bench `workload` |
-| Latency, input to first direction (item 4) | at most 20 cycles, constant | 18 on every output, every direction count, both table parities, with table updates and swaps in traffic | 007, bench `workload`, `dircount`, `swap` |
-| Setup at SS, routed, extracted | 0 ps | +25.6 ps | 007 |
-| Hold at FF, routed, extracted | 0 ps | −2.3 ps (5 endpoints, clk to clk_axi) | 007 |
-| Clock port skew | within 50 ps of the mean | 37.5 ps | 007 |
-| Clock slew at TT | at most 60 ps | 37.1 ps | 007 |
-| Insertion delay, `clk` against `clk_axi` | within 30 ps | 7.3 ps | 007 |
-| Outline | 1.6:1, 54% starting utilization | 207.414 x 130.410 um, 53.9% (58.6% final) | 007 |
-| Layers | signals M1 to M7, M8 and M9 power only | as required | 007 |
-| SLVT share | at most 35% of cells | 26.9% | 007 |
-| Array register fanout (item 7) | at most 24 sinks, clones equivalent | 20 sinks, every clone proved equivalent | 007 |
-| Static IR drop | at most 3% per rail | VDD 3.36%, VSS 1.54% (estimate, 2 mW an SRAM) | 007 |
-| Power, workload at 1 GHz | | 48.6 mW (estimate, typical-only SRAM view) | 007 |
-| Size | about 50,000 placed cells (estimate) | 66,090 after synthesis, 64,915 placed with taps, fill aside | 007 |
-| DRC, LVS | no marker beyond a stock block's | pass | 007 |
-| Sign-off, `func` and `shift` | SIGNOFF PASS | SIGNOFF FAIL, misses in `signoff/pending` | 007 |
+| Throughput | 250 M matrices/s | 250.0 | 011, bench `workload` |
+| Latency, input to first direction (item 4) | at most 20 cycles, constant | 18 on every output, every direction count, both table parities, with table updates and swaps in traffic | 011, bench `workload`, `dircount`, `swap` |
+| Setup at SS, routed, extracted | 0 ps | +7.3 ps | 011 |
+| Hold at FF, routed, extracted | 0 ps | +0.6 ps | 011 |
+| Signal transition at SS | at most 320 ps | 342.7 ps, 15 pins over (pending) | 011 |
+| Clock port skew | within 50 ps of the mean | 24.4 ps | 011 |
+| Clock slew at TT | at most 60 ps | 36.2 ps | 011 |
+| Insertion delay, `clk` against `clk_axi` | within 30 ps | 1.3 ps | 011 |
+| Outline | 1.6:1, 54% starting utilization | 207.414 x 130.410 um, 55.3% (59.8% final) | 011 |
+| Layers | signals M1 to M7, M8 and M9 power only | as required | 011 |
+| SLVT share | at most 35% of cells | 28.2% | 011 |
+| Array register fanout (item 7) | at most 24 sinks, clones equivalent | 21 sinks, every clone proved equivalent | 011 |
+| Static IR drop | at most 3% per rail | VDD 1.82%, VSS 1.17% (estimate, 2 mW an SRAM) | 011 |
+| Power, workload at 1 GHz | | 49.8 mW (estimate, typical-only SRAM view) | 011 |
+| Size | about 50,000 placed cells (estimate) | 62,954 after synthesis, 66,698 placed with taps, fill aside | 011 |
+| DRC, LVS | no marker beyond a stock block's | pass | 011 |
+| Sign-off, `func` and `shift` | SIGNOFF PASS | SIGNOFF FAIL on transition at SS, listed in `signoff/pending` | 011 |
 
 The planned size was corrected from the first synthesis, as the specification explains.
 
