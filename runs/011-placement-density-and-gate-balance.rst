@@ -119,7 +119,9 @@ repair, and ``make signoff`` (4 threads) ran from the finish stage on commit 213
 
 ``record`` failed only because the figures had moved from run 007, and ``signoff run --record``
 (groups bench, size, placement, routing, power, slack, exceptions and constrained) wrote them to
-``runs/signoff.csv``. All eight project checks passed: four-state reset, scan shift through 16
+``runs/signoff.csv``. With the slew misses in ``signoff/pending`` and the new record, ``make
+signoff`` on the same build gave ``SIGNOFF OPEN jcu (not signed off): 27 passed; open: electrical``.
+All eight project checks passed: four-state reset, scan shift through 16
 chains, array sinks 21 with every clone equivalent, starting utilization 55.3% (59.8% final), SLVT
 28.2%, insertion difference 1.3 ps, views.
 

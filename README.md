@@ -13,8 +13,9 @@ station Jones matrices arrive raw from the calibration solver and are inverted o
 fixed at 207.414 x 130.410 um (27,048.9 um2). Run 011 (`runs/011-placement-density-and-gate-balance.rst`)
 meets setup at SS (+7.3 ps) and hold at FF (+0.6 ps), IR drop, clock skew and slew, and every
 project check. It misses the 320 ps transition limit on 15 signal pins at SS (342.7 ps at worst),
-listed in `signoff/pending`. Its sign-off verdict is of the route database, because the ECO
-stage's route stopped on DRT-1231 at pins that it had not touched and was not finished.
+listed in `signoff/pending`, so sign-off reads `SIGNOFF OPEN` (27 passed). The verdict is of the
+route database, because the ECO stage's route stopped on DRT-1231 at pins that it had not touched
+and was not finished.
 
 ## Targets
 
@@ -40,7 +41,7 @@ SRAM has only a typical timing view, so slack on paths through it, and the power
 | Power, workload at 1 GHz | | 49.8 mW (estimate, typical-only SRAM view) | 011 |
 | Size | about 50,000 placed cells (estimate) | 62,954 after synthesis, 66,698 placed with taps, fill aside | 011 |
 | DRC, LVS | no marker beyond a stock block's | pass | 011 |
-| Sign-off, `func` and `shift` | SIGNOFF PASS | SIGNOFF FAIL on transition at SS, listed in `signoff/pending` | 011 |
+| Sign-off, `func` and `shift` | SIGNOFF PASS | SIGNOFF OPEN, 27 passed, open: transition at SS (`signoff/pending`) | 011 |
 
 The planned size was corrected from the first synthesis, as the specification explains.
 
