@@ -162,6 +162,10 @@ foreach gate [$block getInsts] {
 }
 
 # repair
+# Slew, capacitance and fanout on the extracted wires come first. The route stage repairs them on
+# global-route wires with a margin, so this finds work only where a net routed much longer than
+# its estimate.
+repair_design -verbose
 # Rebuffering reads the nets' global routes, which a routed database no longer holds in full, and
 # stopped the stage with RSZ-0074 in run 010. The setup repair here only sizes, swaps Vt and swaps pins.
 repair_timing -setup -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose

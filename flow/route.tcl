@@ -21,18 +21,23 @@ tee -file $reports/route_grt.txt "global_route -congestion_report_file $reports/
 estimate_parasitics -global_routing
 
 # repair on routed wires
-repair_design
+# Slew is repaired with a 25% margin. In run 011 two nets met the 320 ps limit on global-route
+# wires and missed it by up to 23 ps once routed round the SRAMs (an INVx1 driving 12 loads across
+# table1, a scan flop driving 70 um east).
+repair_design -slew_margin 25
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
 
 # Hold reads about 8 ps better on global-route wires than once extracted, so the margin here is
-# wider than at the tree.
+# wider than at the tree. With 15 ps, run 011 ended at +0.6 ps at FF on its own extraction, which
+# left the ECO a hold buffer to add and nothing for the chip's flat timing (4 to 6 ps worse than
+# the block alone), so the margin is 22 ps.
 repair_timing -setup -repair_tns 100 -verbose
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
 source flow/margins.tcl
-repair_timing -hold -hold_margin 15 -verbose
+repair_timing -hold -hold_margin 22 -verbose
 read_sdc $::env(FLOW_SDC)
 global_route -start_incremental
 detailed_placement
