@@ -31,13 +31,25 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 
 # Hold reads about 8 ps better on global-route wires than once extracted, so the margin here is
-# wider than at the tree. With 15 ps, run 011 ended at +0.6 ps at FF on its own extraction, which
-# left the ECO a hold buffer to add and nothing for the chip's flat timing (4 to 6 ps worse than
-# the block alone), so the margin is 22 ps.
+# wider than at the tree. Paths into the SRAMs' data and address pins lose more: in run 011 the
+# table write data to table1 passed with the 15 ps margin and ended at +0.6 ps at FF once
+# extracted, which left the ECO a hold buffer to add and nothing for the chip's flat timing (4 to
+# 6 ps worse than the block alone). Their hold is repaired with 10 ps more, as a clock uncertainty
+# on the SRAMs' clock pins, which replaces the clock's own 8 ps there. A margin of 22 ps on every
+# path instead found 7,478 endpoints under it and had not converged after 5,000 buffers (run 012).
 repair_timing -setup -repair_tns 100 -verbose
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
 source flow/margins.tcl
-repair_timing -hold -hold_margin 22 -verbose
+set sram_clocks {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [[$inst getMaster] getName] eq "fakeram_256x128" } {
+    lappend sram_clocks [$inst getName]/clk
+  }
+}
+set_clock_uncertainty -hold 18 [get_pins $sram_clocks]
+repair_timing -hold -hold_margin 15 -verbose
+# Reading the SDC again does not drop an uncertainty set on pins.
+unset_clock_uncertainty -hold [get_pins $sram_clocks]
 read_sdc $::env(FLOW_SDC)
 global_route -start_incremental
 detailed_placement
