@@ -207,7 +207,8 @@ Fourth review: the clock plan
 -----------------------------
 
 The clock plan of the specification was reviewed against the requirements with the sign-off
-report of run 009 (T in Q5.15). R4-1 and R4-2 were fixed for run 011, and R4-3 stays open.
+report of run 009 (T in Q5.15). R4-1 and R4-2 were fixed for run 011. R4-3 is partly met in
+run 012 and stays listed.
 
 .. list-table::
    :header-rows: 1
@@ -226,7 +227,7 @@ report of run 009 (T in Q5.15). R4-1 and R4-2 were fixed for run 011, and R4-3 s
      - serious
      - Fixed. Only the buffer that drives a gate is exempt, and the gated subtrees are balanced
        after the moves (R4-2). Run 011 routed with +7.3 ps of setup at SS on the route stage's
-       extraction (run 010: −84.3 ps).
+       extraction (run 010: −84.3 ps), run 012 with +8.7 ps at sign-off.
      - Setup at SS in sign-off, runs 009 and 010
    * - R4-2
      - No skew target for gated against free branches, and no trim after routing. The ``clk``
@@ -242,8 +243,11 @@ report of run 009 (T in Q5.15). R4-1 and R4-2 were fixed for run 011, and R4-3 s
      - The ECO repairs hold with 2 ps of margin, while the chip's flat timing reads hold 4 to
        6 ps worse than the block alone. Four endpoints at FF were under 6 ps in run 009.
      - serious
-     - Open, given to integration as a figure: the block's own hold slack at FF is recorded with
-       each run.
+     - Partly met, still listed. The route stage repairs hold into the SRAMs with 10 ps more
+       margin (run 011 ended at +0.6 ps on a table's write data), and the ECO had nothing to
+       repair in run 012, whose sign-off reads +5.5 ps at FF. That covers 4 or 5 ps of flat
+       timing, not 6; the figure is given to integration and recorded with each run. A 22 ps
+       margin on every path did not converge (run 012).
      - Hold at FF in sign-off
    * - R4-4
      - ``vis_valid`` and ``cor_ready`` end at clock-gate enables, clocked 95 to 174 ps before

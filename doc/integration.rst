@@ -121,11 +121,11 @@ Sign-off analyses the static drop for this feed with 2 mW for each SRAM (estimat
    * - Static, VDD, from the pads to the cells
      - 3% of the supply
      - 1.82% (12.7 mV), on the west edge
-     - 011
+     - 012
    * - Static, VSS
      - 3% of the supply
      - 1.17% (8.2 mV)
-     - 011
+     - 012
 
 The 3% limit of the specification is the block's share of the drop. The drop in the chip's grid
 above M9 (bumps, redistribution and package) adds to it and must be budgeted by the chip.
@@ -138,7 +138,7 @@ by two, with its rising edges aligned with those of ``clk``. The block times the
 two clocks as synchronous paths and allows 20 ps of difference between the arrivals at its two
 clock ports, which it adds to their setup and hold uncertainty. The chip must deliver both clocks
 to every copy within that difference. The two trees inside the block are balanced to within 30 ps of
-each other (7.3 ps at SS in run 007). In scan shift both ports run at 100 MHz, and
+each other (0.1 ps at SS in run 012). In scan shift both ports run at 100 MHz, and
 ``s_axi_aclk`` is not divided.
 
 The timing model gives the insertion delay of each tree as the clock tree path of its port. OpenSTA
@@ -315,8 +315,8 @@ checks. The top-level testbench compares every output of the RTL and the netlist
 Open items
 ----------
 
-The block's own hold slack at FF is small (see the targets of the final run in the README), while
-the chip's flat timing reads hold a few ps worse than the block alone. Hold at the chip's level
+The block's own hold slack at FF is +5.5 ps in run 012 (see the targets of the final run in the
+README), while the chip's flat timing has read hold 4 to 6 ps worse than a block alone. Hold at the chip's level
 must therefore be checked flat with the block's netlist and parasitics, not only with the
 Liberty view. The review of the clock plan lists the tree's open findings (doc/design_review.rst,
 fourth review).

@@ -633,16 +633,24 @@ their timing summaries.
      - The chip's flat timing reads hold a few ps worse than the block alone.
    * - Route
      - global route
-     - 15 ps
+     - 15 ps, 25 ps into the SRAMs
      - 20 ps
      - Hold reads about 8 ps better on global-route wires than extracted. In run 007 the paths
        from the event counters to the AXI4-Lite read data register passed with 15 ps and missed
-       by 2.3 ps at FF once extracted.
+       by 2.3 ps at FF once extracted. Paths into the SRAM pins lose more: the table write data
+       passed with 15 ps and ended at +0.6 ps in run 011. Their 10 ps more is a hold uncertainty
+       on the SRAMs' clock pins, set for the repair only.
    * - ECO
      - extracted
      - 2 ps
      - none
      - The flow's extraction and sign-off's gave the same worst hold slack at FF in run 007.
+
+The route stage repairs slew, capacitance and fanout on global-route wires with a slew margin of
+25%, so that a net routed round an SRAM still meets the 320 ps limit of the cells' Liberty. In
+run 011, repaired without a margin, two nets met the limit on global-route wires and missed it by
+up to 23 ps once routed. The ECO repairs them again on the extracted wires before its timing
+repair.
 
 Sizes and margins
 ~~~~~~~~~~~~~~~~~

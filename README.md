@@ -7,41 +7,40 @@ station Jones matrices arrive raw from the calibration solver and are inverted o
 256x128 SRAM tables, an active and a shadow set. The block is a flat ASAP7 hard macro closed at
 1.0 GHz at SS (0.63 V, 100 C), and the correlator chip carries 16 copies.
 
-![Routed jcu from run 011: the four SRAMs as columns across the core, the determinant-reciprocal unit in the channel between the two pairs, the Jones and AXI4-Lite pins on the north edge between the pairs, visibilities in on the west edge and corrected matrices out on the east edge, M8 and M9 supply straps over the whole block](doc/images/jcu_routed.png)
+![Routed jcu from run 012: the four SRAMs as columns across the core, the determinant-reciprocal unit in the channel between the two pairs, the Jones and AXI4-Lite pins on the north edge between the pairs, visibilities in on the west edge and corrected matrices out on the east edge, M8 and M9 supply straps over the whole block](doc/images/jcu_routed.png)
 
-**Status: not signed off.** T runs in Q5.17, as the wordlength search selects, and the outline is
-fixed at 207.414 x 130.410 um (27,048.9 um2). Run 011 (`runs/011-placement-density-and-gate-balance.rst`)
-meets setup at SS (+7.3 ps) and hold at FF (+0.6 ps), IR drop, clock skew and slew, and every
-project check. It misses the 320 ps transition limit on 15 signal pins at SS (342.7 ps at worst),
-listed in `signoff/pending`, so sign-off reads `SIGNOFF OPEN` (27 passed). The verdict is of the
-route database, because the ECO stage's route stopped on DRT-1231 at pins that it had not touched
-and was not finished.
+**Status: signed off.** `make signoff` from a clean checkout gives `SIGNOFF PASS` in `func` and
+`shift` (run 012, `runs/012-slew-margin-and-sram-hold.rst`), at the frozen outline of 207.414 x
+130.410 um (27,048.9 um2) with T in Q5.17, and every project check passes. Nothing is listed in
+`signoff/pending`. The SRAM has only a typical timing view, so the slack on its paths and the power
+are estimates. The hold slack at FF (+5.5 ps) is what the chip's flat timing has to allow for (R4-3
+in `doc/design_review.rst`), and the limits of the tests are listed in `runs/README.rst`.
 
 ## Targets
 
-Figures come from run 011 (`make signoff` in a clean clone through the route stage, commits
-0f813a1 to 2135748, and sign-off of the route database) unless the row names another run. The
-SRAM has only a typical timing view, so slack on paths through it, and the power, are estimates.
+Figures come from run 012 (`make signoff` in a clean clone: synthesis to clock tree on commit
+c3c18bc, route to sign-off on 2293876 and 126fd0d) unless the row names another run. The SRAM has
+only a typical timing view, so slack on paths through it, and the power, are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput | 250 M matrices/s | 250.0 | 011, bench `workload` |
-| Latency, input to first direction (item 4) | at most 20 cycles, constant | 18 on every output, every direction count, both table parities, with table updates and swaps in traffic | 011, bench `workload`, `dircount`, `swap` |
-| Setup at SS, routed, extracted | 0 ps | +7.3 ps | 011 |
-| Hold at FF, routed, extracted | 0 ps | +0.6 ps | 011 |
-| Signal transition at SS | at most 320 ps | 342.7 ps, 15 pins over (pending) | 011 |
-| Clock port skew | within 50 ps of the mean | 24.4 ps | 011 |
-| Clock slew at TT | at most 60 ps | 36.2 ps | 011 |
-| Insertion delay, `clk` against `clk_axi` | within 30 ps | 1.3 ps | 011 |
-| Outline | 1.6:1, 54% starting utilization | 207.414 x 130.410 um, 55.3% (59.8% final) | 011 |
-| Layers | signals M1 to M7, M8 and M9 power only | as required | 011 |
-| SLVT share | at most 35% of cells | 28.2% | 011 |
-| Array register fanout (item 7) | at most 24 sinks, clones equivalent | 21 sinks, every clone proved equivalent | 011 |
-| Static IR drop | at most 3% per rail | VDD 1.82%, VSS 1.17% (estimate, 2 mW an SRAM) | 011 |
-| Power, workload at 1 GHz | | 49.8 mW (estimate, typical-only SRAM view) | 011 |
-| Size | about 50,000 placed cells (estimate) | 62,954 after synthesis, 66,698 placed with taps, fill aside | 011 |
-| DRC, LVS | no marker beyond a stock block's | pass | 011 |
-| Sign-off, `func` and `shift` | SIGNOFF PASS | SIGNOFF OPEN, 27 passed, open: transition at SS (`signoff/pending`) | 011 |
+| Throughput | 250 M matrices/s | 250.0 | 012, bench `workload` |
+| Latency, input to first direction (item 4) | at most 20 cycles, constant | 18 on every output, every direction count, both table parities, with table updates and swaps in traffic | 012, bench `workload`, `dircount`, `swap` |
+| Setup at SS, routed, extracted | 0 ps | +8.7 ps | 012 |
+| Hold at FF, routed, extracted | 0 ps | +5.5 ps | 012 |
+| Signal transition at SS | at most 320 ps | 272.9 ps, no pin over | 012 |
+| Clock port skew | within 50 ps of the mean | 23.5 ps | 012 |
+| Clock slew at TT | at most 60 ps | 41.2 ps | 012 |
+| Insertion delay, `clk` against `clk_axi` | within 30 ps | 0.1 ps | 012 |
+| Outline | 1.6:1, 54% starting utilization | 207.414 x 130.410 um, 55.3% (59.8% final) | 012 |
+| Layers | signals M1 to M7, M8 and M9 power only | as required | 012 |
+| SLVT share | at most 35% of cells | 28.1% | 012 |
+| Array register fanout (item 7) | at most 24 sinks, clones equivalent | 21 sinks, every clone proved equivalent | 012 |
+| Static IR drop | at most 3% per rail | VDD 1.82%, VSS 1.17% (estimate, 2 mW an SRAM) | 012 |
+| Power, workload at 1 GHz | | 49.8 mW (estimate, typical-only SRAM view) | 012 |
+| Size | about 50,000 placed cells (estimate) | 62,954 after synthesis, 66,771 placed with taps, fill aside | 012 |
+| DRC, LVS | no marker beyond a stock block's | pass | 012 |
+| Sign-off, `func` and `shift` | SIGNOFF PASS | SIGNOFF PASS, 28 passed | 012 |
 
 The planned size was corrected from the first synthesis, as the specification explains.
 
@@ -59,7 +58,7 @@ The release bars admit no open item, so the two listed misses fail it:
 
 | Miss | Best figure | Cause and next step |
 |---|---|---|
-| Hold at FF, `func` and `shift` | −2.3 ps at 5 endpoints, −6.4 ps in all (run 007) | clk to clk_axi paths into the AXI4-Lite read data register, repaired on global-route wires that read the clk tree 40 ps late. An ECO round on the extracted block (run 008) needs a route that does not stop on pin access. |
+| Hold at FF, routed, extracted | 0 ps | +5.5 ps | 012 |
 | Static drop on VDD | 3.36% against 3% (VSS 1.54%, run 007) | The south-west corner is farthest from the 8 VDD pads. Wider or denser M8 and M9 straps, from the power grid stage on. |
 
 Every other sign-off check passes in both modes, the recorded figures among them, and so does
@@ -79,7 +78,7 @@ OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout, and the s
 | `make synth`, `floorplan`, `pdn`, `place` | The flow through placement, into `build/jcu/` |
 | `make cts`, `route`, `finish`, `views` | Clock tree, routing, GDS and the hand-off views |
 | `make eco` | The last hold and setup repair, on the routed database and its extraction, ahead of `finish` (part of `make signoff`) |
-| `make signoff` | Rebuilds everything and runs `signoff` and the project's own checks (about 75 minutes on 8 threads, 25 GB in detailed routing) |
+| `make signoff` | Rebuilds everything and runs `signoff` and the project's own checks (about 2 hours 20 minutes in run 012, 4 threads to the tree and 8 after, 25 GB in detailed routing) |
 | `make picture` | The layout picture above, from the final database |
 
 A stage runs again only when the content of its inputs changes.
