@@ -127,8 +127,18 @@ Each run that decided something has a record beside this table. Slack is the wor
      - 0
      - 62,954 synthesized (sign-off's count), 66,698 placed
      - 9,991
+   * - 012
+     - c3c18bc, 2293876, 126fd0d
+     - ``make signoff`` in a clean clone: SIGNOFF PASS (ECO had nothing to repair)
+     - +8.7
+     - 0.0
+     - +5.5
+     - 0
+     - 0
+     - 62,954 synthesized, 66,771 placed
+     - 10,000
 
-``runs/signoff.csv`` holds the figures of run 011 as ``signoff run --record`` wrote them.
+``runs/signoff.csv`` holds the figures of run 012 as ``signoff run --record`` wrote them.
 
 Project checks
 --------------
@@ -140,37 +150,46 @@ Project checks
      - Limit
      - Run 004
      - Run 007
+     - Run 012
    * - Four-state reset (Icarus), control outputs known after reset
      - none unknown
+     - pass
      - pass
      - pass
    * - Scan shift through all 16 chains
      - no broken chain
      - pass
      - pass
+     - pass
    * - Array register sinks on the final database
      - at most 24
      - 20
      - 20
+     - 21
    * - Array clones equivalent
      - every clone
      - 548 proved
+     - pass
      - pass
    * - Starting utilization
      - 54%
      - 53.9%
      - 53.9%
+     - 55.3%
    * - SLVT share of cells
      - at most 35%
      - 26.5%
      - 26.9%
+     - 28.1%
    * - Mean insertion delay, ``clk`` against ``clk_axi``
      - within 30 ps
      - 36.6 ps
      - 7.3 ps
+     - 0.1 ps
    * - Views: ports of LEF, Liberty and netlists agree, every arc timed
      - no fault
      - not run
+     - pass (525 port bits)
      - pass (525 port bits)
 
 Open items
@@ -186,6 +205,10 @@ it equivalent. A second draw of mutants (``--seed 2``) leaves three survivors (`
 1, ``sequencer.c_second_loaded`` stuck at 1 and the determinant-reciprocal unit's ``~stall`` stuck
 at 1). No test at the ports can catch them at ``NUM_CMUL`` = 4, for the reasons given under the
 limits of the coverage in ``doc/design_review.rst``. The default draw has no survivor with the
-present testbench.
+present testbench of run 011. In run 012 the default draw caught 29 of 30 and 20 of 20 (two
+mutants set aside by the tool's rule); its one survivor is again the wait of a shadow-set write
+for the old set's reads (``reads_pending[shadow_set]`` stuck at 0, ``rtl/jcu_tables.sv`` line
+134), which the check did not prove equivalent in that run and which stays listed as unreachable
+from the ports (R2-1 and R2-3 in ``doc/design_review.rst``).
 
 The misses of run 007 are listed in ``signoff/pending``.
