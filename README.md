@@ -44,9 +44,23 @@ only a typical timing view, so slack on paths through it, and the power, are est
 
 The planned size was corrected from the first synthesis, as the specification explains.
 
+## Release 2.0
+
+Release 2.0 is the commit tagged `v2.0`. Its flow is that of commit 126fd0d, and its layout, views
+and figures come from run 012. `signoff run signoff/jcu.toml --release` on that build, with the
+locked limits beside the checkout, gave:
+
+```
+SIGNOFF PASS jcu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+```
+
+The release bars admit no open item, and none is listed. What the tests do not reach is listed
+under the open items of `runs/README.rst` and the limits of the coverage in
+`doc/design_review.rst`.
+
 ## Release 1.0
 
-Release 1.0 is the commit tagged `v1.0`. Its flow is that of commit 8654c3a, and its layout,
+Release 1.0, superseded by 2.0, is the commit tagged `v1.0`. Its flow is that of commit 8654c3a, and its layout,
 views and figures come from run 007. `signoff run signoff/jcu.toml --release` on that build, with
 the testbench of this release, gave:
 
@@ -58,7 +72,7 @@ The release bars admit no open item, so the two listed misses fail it:
 
 | Miss | Best figure | Cause and next step |
 |---|---|---|
-| Hold at FF, routed, extracted | 0 ps | +5.5 ps | 012 |
+| Hold at FF, `func` and `shift` | −2.3 ps at 5 endpoints, −6.4 ps in all (run 007) | clk to clk_axi paths into the AXI4-Lite read data register, repaired on global-route wires that read the clk tree 40 ps late. An ECO round on the extracted block (run 008) needs a route that does not stop on pin access. |
 | Static drop on VDD | 3.36% against 3% (VSS 1.54%, run 007) | The south-west corner is farthest from the 8 VDD pads. Wider or denser M8 and M9 straps, from the power grid stage on. |
 
 Every other sign-off check passes in both modes, the recorded figures among them, and so does
