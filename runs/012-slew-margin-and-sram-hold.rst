@@ -130,3 +130,29 @@ views (525 port bits).
 
 The hold slack of +5.5 ps at FF is within the 4 to 6 ps that a chip's flat timing has read worse
 than a block alone (R4-3 in ``doc/design_review.rst``); it is the figure handed to integration.
+
+Forced ECO trial
+----------------
+
+To see whether the ECO's route now converges when it has work, the ECO stage ran on a copy of run
+012's route database with a hold margin of 7 ps instead of 2 (4 threads, a scratch folder, not
+part of the run's layout). It added one hold buffer, freed 17 fill and decap cells within 3 um and
+rerouted 2 nets. Its detailed route began with 376 violations and 363 after the first pass, and
+stopped in the second pass on DRT-1231 at pins that it had not touched
+(``array/lane_operands[1].x_source[46]``/D and ``out_buffer/storage[6].word[31]``/SE), as in run
+011. With the named and every scan-enable net destroyed (461 nets) the next attempt began with
+4,750 violations, fell to 1,340 and 1,010 in the next passes, and then held at 363 from about the
+fifth pass to the last (64th), where the router ended with 363 violations. The stage took 2 hours
+15 minutes. It checks only that every net is routed, not the router's count, so it went on to write
+its database; that database was not signed off, and the trial's layout was discarded.
+
+The stage's route on a routed database therefore still does not converge when it has work: it
+either stops on DRT-1231 or ends with violations, and the stage does not stop on the latter. In run
+012 it had none. The 363 violations equal the count after the first pass of the first attempt,
+which suggests markers that the router finds in the routed database as it reads it (sign-off found
+no routing violation in run 012's own database); they were not examined. From the router's source as read (not run in a debugger): in search and repair a
+worker takes in a pin where the net's existing wire ends on it inside the worker's box, and stops
+with DRT-1231 when none of the pin's access points, computed again in the ECO session, lies in that
+box. A wire that meets its pin at a point which the new pin access no longer offers would give
+this, and would move with the workers' boxes from pass to pass, as the named pins do. It was not
+shown. This stays open.

@@ -211,4 +211,12 @@ for the old set's reads (``reads_pending[shadow_set]`` stuck at 0, ``rtl/jcu_tab
 134), which the check did not prove equivalent in that run and which stays listed as unreachable
 from the ports (R2-1 and R2-3 in ``doc/design_review.rst``).
 
+The ECO stage's detailed route on a routed database stops on DRT-1231 at pins that it did not
+touch whenever it has work (runs 008, 011 and the forced trial of run 012). In the trial, after the
+named nets were rerouted, the router ran all 64 passes and ended with 363 violations, and the stage
+wrote its database anyway, since it checks only that every net is routed and not the router's
+count: a weakness of the stage, listed here. Sign-off would fail such a database on its routing and
+DRC checks. Run 012 was signed off with an ECO that had nothing to repair; a later change that
+leaves the ECO work needs both solved first.
+
 The misses of run 007 are listed in ``signoff/pending``.

@@ -14,7 +14,10 @@ station Jones matrices arrive raw from the calibration solver and are inverted o
 130.410 um (27,048.9 um2) with T in Q5.17, and every project check passes. Nothing is listed in
 `signoff/pending`. The SRAM has only a typical timing view, so the slack on its paths and the power
 are estimates. The hold slack at FF (+5.5 ps) is what the chip's flat timing has to allow for (R4-3
-in `doc/design_review.rst`), and the limits of the tests are listed in `runs/README.rst`.
+in `doc/design_review.rst`), and the limits of the tests are listed in `runs/README.rst`. The ECO
+stage had nothing to repair in run 012; when it has work, its route on the routed database still
+stops on DRT-1231 at pins that it did not touch, or ends with violations that the stage does not
+catch (a forced trial in run 012), which stays open.
 
 ## Targets
 
