@@ -605,8 +605,11 @@ slower on average than extracted ones.
 
 The tree stage estimates clock wires on M5, whose 19 ohm/um stand in for the platform's 51 ohm/um
 clock estimate, and builds the tree for M5 and M6. The route and ECO stages route clock nets on M5
-to M7, so that a branch can pass round M6 over an SRAM. Clock nets take the default width and
-spacing, with no non-default rule.
+to M7, so that a branch can pass round M6 over an SRAM. The tree builder gives the nets near the
+root of each tree a non-default rule of double spacing at the default width (109 nets in run
+012). The ECO stage routes without these rules and restores them afterwards, because read back
+into a new router session the clock nets' pin stubs on M1 and M2 break the double spacing to the
+rails.
 
 After the tree is balanced, and before hold repair, each scan chain is ordered by clock leaf. A
 chain keeps its flops and its path over the die, the flops of one leaf follow each other, and each
@@ -630,7 +633,7 @@ their timing summaries.
      - placement estimates
      - 6 ps
      - 20 ps
-     - The chip's flat timing reads hold a few ps worse than the block alone.
+     - Margin ahead of the route, where hold on global-route wires reads better than extracted.
    * - Route
      - global route
      - 15 ps, 25 ps into the SRAMs
@@ -642,9 +645,11 @@ their timing summaries.
        on the SRAMs' clock pins, set for the repair only.
    * - ECO
      - extracted
-     - 2 ps
+     - 8 ps
      - none
-     - The flow's extraction and sign-off's gave the same worst hold slack at FF in run 007.
+     - The sign-off tool's closing notes (section "asap7, at 20,000 cells and more") report hold
+       inside a block 4 to 6 ps worse in flat chip timing than alone. The flow's extraction and
+       sign-off's gave the same worst hold slack at FF within 0.1 ps in run 012.
 
 The route stage repairs slew, capacitance and fanout on global-route wires with a slew margin of
 25%, so that a net routed round an SRAM still meets the 320 ps limit of the cells' Liberty. In

@@ -430,8 +430,7 @@ read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
 
 # timing repair at both corners
-# Hold is a few ps worse in the chip's flat timing than in the block alone, so the block keeps a
-# margin. Hold repair may use the kit's delay cells, which the ban on the small xp cells bars.
+# The block keeps a hold margin for the chip's flat timing. Hold repair may use the kit's delay cells, which the ban on the small xp cells bars.
 repair_timing -setup -repair_tns 100 -verbose
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
 source flow/margins.tcl

@@ -170,9 +170,15 @@ repair_design -verbose
 # stopped the stage with RSZ-0074 in run 010. The setup repair here only sizes, swaps Vt and swaps pins.
 repair_timing -setup -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
-# The flow's extraction and sign-off's gave the same worst hold slack at FF in run 007 (-2.3 ps),
-# so a small margin suffices, and every cell added here costs a detailed route.
-repair_timing -hold -hold_margin 2 -verbose
+# The chip's flat timing can read hold inside a block 4 to 6 ps worse than the block alone (the
+# sign-off tool's closing notes, section "asap7, at 20,000 cells and more"), so hold is repaired
+# to 8 ps here, on the route stage's extraction, which gave sign-off's worst hold at FF within
+# 0.1 ps in run 012.
+set hold_margin 8
+if { [info exists ::env(ECO_HOLD_MARGIN)] } {
+  set hold_margin $::env(ECO_HOLD_MARGIN)
+}
+repair_timing -hold -hold_margin $hold_margin -verbose
 
 # room for new and resized cells
 # Fill and decap cells are taken out only around the cells that the repair added or resized. Taking
@@ -289,48 +295,60 @@ foreach vt {L SL} {
 filler_placement $fill
 global_connect
 
-# detailed route
-# On a routed block the router can stop with DRT-1231 on pins of flops that the ECO did not touch,
-# and only those nets losing their wires has cleared it (runs/008). Each stop costs five to ten
-# minutes, so the stage widens the reroute at each one: the named nets and every scan-enable net
-# first, then every scan-input net as well, and at the last every signal wire outside the clock
-# nets, from the kept guides. The router names escaped instances, which the database holds either
-# way (runs/011).
-proc destroy_wires { nets } {
-  set count 0
-  foreach net $nets {
-    if { [$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK} } {
-      continue
-    }
-    set wire [$net getWire]
-    if { $wire ne "NULL" } {
-      odb::dbWire_destroy $wire
-      incr count
+# wires before the route
+# A wire is compared by its path codes and coordinates. The rule codes are left out, since the
+# clock nets' wires are written back without them.
+proc wire_signature { net } {
+  set wire [$net getWire]
+  if { $wire eq "NULL" } {
+    return none
+  }
+  set signature {}
+  for { set index 0 } { $index < [$wire length] } { incr index } {
+    set opcode [expr { [$wire getOpcode $index] & 0x1f }]
+    if { $opcode != 3 } {
+      lappend signature $opcode [$wire getData $index]
     }
   }
-  return $count
+  return $signature
 }
-proc scan_nets { block pin_names } {
-  set nets {}
-  foreach inst [$block getInsts] {
-    foreach pin_name $pin_names {
-      set iterm [$inst findITerm $pin_name]
-      if { $iterm ne "NULL" && [$iterm getNet] ne "NULL" } {
-        dict set nets [[$iterm getNet] getName] [$iterm getNet]
-      }
-    }
+set signatures {}
+foreach net [$block getNets] {
+  if { ![$net isSpecial] } {
+    dict set signatures [$net getName] [wire_signature $net]
   }
-  return [dict values $nets]
 }
 
-set widen {{SE} {SE SI} all}
+# detailed route
+# The tree's root nets carry non-default rules of double spacing. Read back into a new router
+# session, their pin stubs on M1 and M2 break that spacing to the rails, and every one of the 363
+# violations left by the forced ECO of run 012 had such a net on one side. The rules are taken off
+# for the route and put back after it, so the router judges those stubs by the default spacing.
+set rules {}
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if { $rule ne "NULL" } {
+    dict set rules [$net getName] $rule
+    $net setNonDefaultRule NULL
+  }
+}
+puts "eco: [dict size $rules] clock nets routed without their non-default rule"
+
+# A pin without an access point (DRT-1231) stops the router. Its net loses its wires and the
+# route runs again, twice at most. ECO_ROUTE_PASSES cuts the router's passes, for the test of
+# the stage's own checks.
+set passes {}
+if { [info exists ::env(ECO_ROUTE_PASSES)] } {
+  set passes [list -droute_end_iter $::env(ECO_ROUTE_PASSES)]
+}
 set attempts 0
 while { 1 } {
+  file delete -force $reports/eco_drc.rpt
   set route [list detailed_route \
     -output_drc $reports/eco_drc.rpt \
     -output_maze $build/eco_maze.log \
     -drc_report_iter_step 10 \
-    -verbose 1]
+    -verbose 1 {*}$passes]
   set failed [catch { tee -variable route_log $route } message]
   if { !$failed } {
     break
@@ -342,21 +360,57 @@ while { 1 } {
       set inst [$block findInst [string map {\\ {}} $inst_name]]
     }
     if { $inst ne "NULL" && [$inst findITerm $pin_name] ne "NULL" && [[$inst findITerm $pin_name] getNet] ne "NULL" } {
-      lappend named [[$inst findITerm $pin_name] getNet]
+      set net [[$inst findITerm $pin_name] getNet]
+      dict set touched [$net getName] $net
+      lappend named $net
     }
   }
-  if { $attempts >= [llength $widen] || ![llength $named] } {
+  if { [incr attempts] > 2 || ![llength $named] } {
     error $message
   }
-  set nets $named
-  set step [lindex $widen $attempts]
-  if { $step eq "all" } {
-    set nets [$block getNets]
-  } else {
-    lappend nets {*}[scan_nets $block $step]
+  foreach net $named {
+    if { [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
   }
-  incr attempts
-  puts "eco: [llength $named] pins without an access point, the wires of [destroy_wires $nets] nets are routed again ($step)"
+  puts "eco: [llength $named] pins without an access point, their nets are routed again"
+}
+
+dict for {net_name rule} $rules {
+  [$block findNet $net_name] setNonDefaultRule $rule
+}
+
+# route checks
+# The router's last count in the log and the markers in its report must both read zero.
+set counts [regexp -all -inline {Number of violations = (\d+)} $route_log]
+if { ![llength $counts] || ![file exists $reports/eco_drc.rpt] } {
+  error "the router's violation count cannot be read"
+}
+set log_count [lindex $counts end]
+set report [open $reports/eco_drc.rpt]
+set report_count [regexp -all {violation type} [read $report]]
+close $report
+puts "eco: router's last count $log_count, $report_count markers in eco_drc.rpt"
+if { $log_count != 0 || $report_count != 0 } {
+  error "the ECO route ends with $log_count violations ($report_count markers)"
+}
+
+# An ECO reroutes its own nets and the neighbours that the router pushes aside round them. Far
+# more than that, and the block has been routed again rather than patched.
+set moved 0
+foreach net [$block getNets] {
+  set net_name [$net getName]
+  if { [$net isSpecial] || [dict exists $touched $net_name] } {
+    continue
+  }
+  if { ![dict exists $signatures $net_name] || [dict get $signatures $net_name] ne [wire_signature $net] } {
+    incr moved
+  }
+}
+set moved_bound [expr { max(100, 20 * [dict size $touched]) }]
+puts "eco: $moved nets outside the [dict size $touched] touched ones changed their wires (bound $moved_bound)"
+if { $moved > $moved_bound } {
+  error "the ECO route changed the wires of $moved other nets"
 }
 
 check_antennas -report_file $reports/eco_antennas.txt

@@ -33,8 +33,7 @@ estimate_parasitics -global_routing
 # Hold reads about 8 ps better on global-route wires than once extracted, so the margin here is
 # wider than at the tree. Paths into the SRAMs' data and address pins lose more: in run 011 the
 # table write data to table1 passed with the 15 ps margin and ended at +0.6 ps at FF once
-# extracted, which left the ECO a hold buffer to add and nothing for the chip's flat timing (4 to
-# 6 ps worse than the block alone). Their hold is repaired with 10 ps more, as a clock uncertainty
+# extracted, which left the ECO a hold buffer to add. Their hold is repaired with 10 ps more, as a clock uncertainty
 # on the SRAMs' clock pins, which replaces the clock's own 8 ps there. A margin of 22 ps on every
 # path instead found 7,478 endpoints under it and had not converged after 5,000 buffers (run 012).
 repair_timing -setup -repair_tns 100 -verbose
