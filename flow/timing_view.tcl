@@ -10,8 +10,8 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $views/jcu_$corner.spef
 read_spef $views/jcu_$corner.spef
 
-# The model SDC has no set_driving_cell. With one, write_timing_model counts the clock port's driver
-# into every arc and the chip reads hold from the block about 25 ps too kindly.
+# The model SDC has neither set_driving_cell nor set_load, which write_timing_model would count into
+# the arcs on top of what the chip itself gives the pins.
 set ::clock_tree_built 1
 read_sdc $::env(MODEL_SDC)
 write_timing_model -library_name jcu_$corner -cell_name jcu $views/jcu_$corner.lib

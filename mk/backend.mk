@@ -56,9 +56,12 @@ $(REPORTS)/final.png: $(BUILD_DIR)/7_final.odb
 
 # Each timing view is written in a session with its corner alone. With several corners loaded, the
 # fast view takes the slow clock-to-output and hides hold misses at the chip.
+# write_timing_model counts the SDC's driving cell into every arc, and its output load into every
+# clock-to-output arc on top of the load that the chip puts at the pin (28 ps at SS on run 012's
+# outputs), so the model SDC has neither.
 $(OBJECTS)/jcu_model.sdc: $(FUNC_SDC)
 	@mkdir -p $(@D)
-	sed '/set_driving_cell/d' $< > $@
+	sed -e '/set_driving_cell/d' -e '/set_load/d' $< > $@
 
 $(VIEWS)/jcu_%.lib: $(STAMPS)/views.hash $(OBJECTS)/jcu_model.sdc
 	@mkdir -p $(VIEWS) $(LOGS)
