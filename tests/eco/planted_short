@@ -28,11 +28,11 @@ if ! grep -q '^planted: ' "$work/plant.log"; then
 fi
 grep '^planted: ' "$work/plant.log"
 
-# A hold margin of 12 ps gives the stage work on any routed build of this flow. Given all its passes
-# the router clears the planted short by moving the wires round it, so it gets one pass here, and
-# the stage must stop on the markers that are left, the planted one among them.
+# A hold margin of 12 ps gives the stage work on a routed build of this flow. The router can mend
+# the planted short by moving the wires round it, so it stops after its first pass here (its last
+# pass index 0), and the stage must stop on the markers that are left, the planted one among them.
 status=0
-BUILD_DIR="$work" THREADS="$threads" FLOW_SDC="$root/constraints/jcu_flow.sdc" ECO_HOLD_MARGIN=12 ECO_ROUTE_PASSES=1 \
+BUILD_DIR="$work" THREADS="$threads" FLOW_SDC="$root/constraints/jcu_flow.sdc" ECO_HOLD_MARGIN=12 ECO_ROUTE_PASSES=0 \
   openroad -no_init -no_splash -exit -threads "$threads" flow/eco.tcl > "$work/eco.log" 2>&1 || status=$?
 grep '^eco: ' "$work/eco.log"
 read -r x1 y1 x2 y2 <<< "$(sed -n 's/^planted: VSS on M3 at //p' "$work/plant.log")"
