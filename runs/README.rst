@@ -137,8 +137,18 @@ Each run that decided something has a record beside this table. Slack is the wor
      - 0
      - 62,954 synthesized, 66,771 placed
      - 10,000
+   * - 013
+     - 24dce98
+     - ``make signoff`` in a clean clone, one commit at 8 threads: SIGNOFF PASS (ECO with work)
+     - +8.7
+     - 0.0
+     - +9.1
+     - 0
+     - 0
+     - 62,954 synthesized, 66,773 placed
+     - 10,000
 
-``runs/signoff.csv`` holds the figures of run 012 as ``signoff run --record`` wrote them.
+``runs/signoff.csv`` holds the figures of run 013 as ``signoff run --record`` wrote them.
 
 Project checks
 --------------
@@ -151,8 +161,10 @@ Project checks
      - Run 004
      - Run 007
      - Run 012
+     - Run 013
    * - Four-state reset (Icarus), control outputs known after reset
      - none unknown
+     - pass
      - pass
      - pass
      - pass
@@ -161,14 +173,17 @@ Project checks
      - pass
      - pass
      - pass
+     - pass
    * - Array register sinks on the final database
      - at most 24
      - 20
      - 20
      - 21
+     - 21
    * - Array clones equivalent
      - every clone
      - 548 proved
+     - pass
      - pass
      - pass
    * - Starting utilization
@@ -176,21 +191,31 @@ Project checks
      - 53.9%
      - 53.9%
      - 55.3%
+     - 55.3%
    * - SLVT share of cells
      - at most 35%
      - 26.5%
      - 26.9%
+     - 28.1%
      - 28.1%
    * - Mean insertion delay, ``clk`` against ``clk_axi``
      - within 30 ps
      - 36.6 ps
      - 7.3 ps
      - 0.1 ps
+     - 0.1 ps
    * - Views: ports of LEF, Liberty and netlists agree, every arc timed
      - no fault
      - not run
      - pass (525 port bits)
      - pass (525 port bits)
+     - pass (525 port bits)
+   * - Flat timing of the views: parasitics complete, internal slack, model against flat
+     - none missing, at least 0, model at most 40 ps (setup) and 20 ps (hold) kinder
+     - not run
+     - not run
+     - not run
+     - pass (hold +9.13 ps flat and alone, model 36.8 and 17.1 ps kinder)
 
 Open items
 ----------
@@ -209,14 +234,19 @@ present testbench of run 011. In run 012 the default draw caught 29 of 30 and 20
 mutants set aside by the tool's rule); its one survivor is again the wait of a shadow-set write
 for the old set's reads (``reads_pending[shadow_set]`` stuck at 0, ``rtl/jcu_tables.sv`` line
 134), which the check did not prove equivalent in that run and which stays listed as unreachable
-from the ports (R2-1 and R2-3 in ``doc/design_review.rst``).
+from the ports (R2-1 and R2-3 in ``doc/design_review.rst``). In run 013 the default draw caught 30
+of 30 and 20 of 20 (three and one mutants set aside).
 
-The ECO stage's detailed route on a routed database stops on DRT-1231 at pins that it did not
-touch whenever it has work (runs 008, 011 and the forced trial of run 012). In the trial, after the
-named nets were rerouted, the router ran all 64 passes and ended with 363 violations, and the stage
-wrote its database anyway, since it checks only that every net is routed and not the router's
-count: a weakness of the stage, listed here. Sign-off would fail such a database on its routing and
-DRC checks. Run 012 was signed off with an ECO that had nothing to repair; a later change that
-leaves the ECO work needs both solved first.
+The ECO stage's detailed route stopped on DRT-1231 at pins that it had not touched, or ended with
+violations, whenever it had work (runs 008, 011 and the forced trial of run 012). Every violation
+left by that trial had a clock net with the tree's non-default rule on one side. The stage now
+routes without those rules and restores them afterwards, and it fails on the router's count, on an
+unreadable count and on more rerouted nets than its bound (run 013). The router does not report a
+supply shape laid over a cell's pin, both fixed (a first planted case, which the stage passed), so
+such a fault is left to sign-off's DRC and LVS.
+``tests/eco/planted_short`` lays a VSS shape on M3 over other nets' wires, which the router can mend
+by moving them, so it cuts the router to one pass and expects the stage to stop on the markers left,
+the planted one among them. Whether the router mends that short given all its passes was not run.
+The test needs a routed build and is not part of CI.
 
-The misses of run 007 are listed in ``signoff/pending``.
+Run 007's two misses, hold at FF and the static drop on VDD, were closed in runs 009 to 012.
