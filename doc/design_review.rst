@@ -96,7 +96,7 @@ First review
        the chip.
      - minor
      - Drop is measured from supply bumps at the pitch that the specification states.
-     - Sign-off ``ir`` with ``power.sources`` along the strap under each bump pad, run 007: VSS 1.54%, VDD 3.36% (open in ``signoff/pending``)
+     - Sign-off ``ir`` with ``power.sources`` along the strap under each bump pad, run 007: VSS 1.54%, VDD 3.36%; run 013: VSS 1.17%, VDD 1.82% (estimate)
 
 Second review
 -------------
@@ -240,15 +240,15 @@ run 012 and stays listed.
        402 ps (run 009: 286 to 473 ps).
      - Sign-off ``clock_skew_ns``, recorded with each run
    * - R4-3
-     - The ECO repairs hold with 2 ps of margin, while the chip's flat timing reads hold 4 to
-       6 ps worse than the block alone. Four endpoints at FF were under 6 ps in run 009.
+     - The ECO repairs hold with 2 ps of margin, while the sign-off tool's closing notes (section
+       "asap7, at 20,000 cells and more") report hold inside a block 4 to 6 ps worse in flat chip
+       timing than alone. Four endpoints at FF were under 6 ps in run 009.
      - serious
-     - Partly met, still listed. The route stage repairs hold into the SRAMs with 10 ps more
-       margin (run 011 ended at +0.6 ps on a table's write data), and the ECO had nothing to
-       repair in run 012, whose sign-off reads +5.5 ps at FF. That covers 4 or 5 ps of flat
-       timing, not 6; the figure is given to integration and recorded with each run. A 22 ps
-       margin on every path did not converge (run 012).
-     - Hold at FF in sign-off
+     - Fixed. The ECO stage repairs hold to 8 ps on the routed, extracted block and routes its
+       buffers without rerouting the rest. In run 013 it added 2 hold buffers and rerouted 4 nets, with no other net's wires changed, and sign-off reads
+       +9.1 ps in ``func`` and ``shift`` at FF with setup +8.7 ps at SS. The flat check of run 013's views reads
+       the block's internal hold at FF as +9.13 ps, the same as alone.
+     - Hold at FF in sign-off, project check ``flat_timing``
    * - R4-4
      - ``vis_valid`` and ``cor_ready`` end at clock-gate enables, clocked 95 to 174 ps before
        the mean, so their real budgets are shorter than stated.

@@ -8,8 +8,8 @@ copy. The Jones stream and the AXI4-Lite slave are on the north edge, and the cl
 reset and the scan ports on the south edge. The ports and registers are specified in the interface
 specification (``doc/interface.rst``).
 
-The block is not signed off. The views are built from the best routed database, and the misses that
-they carry are listed under Open items.
+The block is signed off in ``func`` and ``shift`` (release 2.1, run 013), and the views are built
+from the final routed database of that run.
 
 Placement
 ---------
@@ -121,11 +121,11 @@ Sign-off analyses the static drop for this feed with 2 mW for each SRAM (estimat
    * - Static, VDD, from the pads to the cells
      - 3% of the supply
      - 1.82% (12.7 mV), on the west edge
-     - 012
+     - 013
    * - Static, VSS
      - 3% of the supply
      - 1.17% (8.2 mV)
-     - 012
+     - 013
 
 The 3% limit of the specification is the block's share of the drop. The drop in the chip's grid
 above M9 (bumps, redistribution and package) adds to it and must be budgeted by the chip.
@@ -138,7 +138,7 @@ by two, with its rising edges aligned with those of ``clk``. The block times the
 two clocks as synchronous paths and allows 20 ps of difference between the arrivals at its two
 clock ports, which it adds to their setup and hold uncertainty. The chip must deliver both clocks
 to every copy within that difference. The two trees inside the block are balanced to within 30 ps of
-each other (0.1 ps at SS in run 012). In scan shift both ports run at 100 MHz, and
+each other (0.1 ps at SS in run 013). In scan shift both ports run at 100 MHz, and
 ``s_axi_aclk`` is not divided.
 
 The timing model gives the insertion delay of each tree as the clock tree path of its port. OpenSTA
@@ -276,16 +276,18 @@ None of them is committed.
 
 Each timing model is written in an OpenROAD session with its corner alone, because with several
 corners loaded the fast model takes the slow clock-to-output. The models are written from the
-functional constraints without ``set_driving_cell``, which ``write_timing_model`` would otherwise
-count into every arc. The timing of paths inside the SRAMs rests on the kit's typical-only view of
+functional constraints without ``set_driving_cell`` and ``set_load``. ``write_timing_model`` would
+count the driving cell into every arc, and the 10 fF output load into every clock-to-output arc on
+top of the load that the chip gives the pin. It ignores ``set_timing_derate``, so every arc holds
+the nominal delay of its corner, and the chip derates the model's delay arcs as it derates its own
+cells. The timing of paths inside the SRAMs rests on the kit's typical-only view of
 ``fakeram_256x128`` with a 10% derate, so figures that cross an SRAM are estimates.
 
 The written constraints read without the SDC procedures of ``signoff`` that the committed SDC
 sources. Each port budget names the clock pin of the register nearest the mean arrival at both SS and FF as its
 ``-reference_pin``. Sign-off picks that register at each corner alone, and in a check at SS the two
 choices moved the worst setup and hold slack by 0.15 ps at most. Times are in ps and capacitances in
-fF. For flat timing of the chip, the block is read as ``jcu.v`` with ``jcu_<corner>.spef`` under its
-instance path.
+fF.
 
 ``scripts/check_views.tcl`` reads the abstract, the three timing models and both netlists, and
 fails unless they name the same ports with the same directions and widths, and the supply pins lie
@@ -294,6 +296,65 @@ port at each corner, and lists the setup, hold and clock-to-output of every port
 ``port_timing.txt`` of its work folder. ``make signoff`` runs it as the project check ``views``.
 ``tests/views/run`` shows it failing on a LEF and on a Liberty with a port taken out, on small cases
 in CI and on copies of the real views where a build has them.
+
+Flat timing
+-----------
+
+For flat timing of the chip, the block is read as ``jcu.v`` with ``jcu_<corner>.spef`` under its
+instance path (``read_spef -path``). OpenSTA 3.1.0 then keeps the parasitics of the block's port
+nets on the net inside the instance, but times each port net from the top's net that holds its
+driver, which has none. The port nets must therefore be written again as top nets, as
+``scripts/flat_boundary.py`` does for the flat check below, or 521 port drivers go without the
+block's share of their wire. The block's SPEF names its flat instances with a bare ``/``, which
+must be escaped under the top.
+
+``scripts/flat_timing.sh`` times a test top that holds one copy of ``jcu``, with a top-level flop
+on every port bit and both clocks through the top's own buffers, once flat and once with the
+timing model in place of the block, at SS and FF. ``clk_axi`` reaches the block 20 ps after
+``clk`` and again 20 ps before it, the difference that the block allows. ``make signoff`` runs it
+as the project check ``flat_timing``, which fails when a net inside the block has no parasitics,
+when the block's own setup or hold slack is negative flat, or when the model reads a port path
+more kindly than the margins below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (run 013)
+     - Flat
+     - Block alone
+   * - Worst setup inside the block, SS
+     - +8.75 ps
+     - +8.75 ps
+   * - Worst hold inside the block, FF
+     - +9.13 ps
+     - +9.13 ps
+
+The block alone is timed with its own constraints, whose ports are driven by ``BUFx2_ASAP7_75t_R``;
+flat, its clock and data ports see the top's own drivers. Timed against the model, the port paths
+read differently from flat:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check (run 013)
+     - Model kinder than flat, worst
+     - Model harsher than flat, worst
+     - Margin for the chip
+   * - Setup at SS
+     - 36.8 ps at the inputs (``s_axi_araddr[7]``), 3.5 ps at the outputs
+     - 16.7 ps (``s_axi_wdata[14]``)
+     - 40 ps
+   * - Hold at FF
+     - 17.1 ps at the inputs (``s_axi_araddr[7]``), 11.1 ps at the outputs (``vis_ready``)
+     - 7.7 ps (``vis_valid``)
+     - 20 ps
+
+The model's input setup and hold values are check values, which a cell delay derate does not reach,
+while flat timing derates the block's data and clock paths behind each input. Each output has one
+clock-to-output arc, from the latest path, which a hold check also uses. The chip must therefore
+time the block's ports with these margins on top of the model's figures, or time them flat. The
+check fails when the model goes beyond the margins. ``tests/flat/bad_inputs`` shows it failing on a
+SPEF read without its instance path and on views whose model still counted the output load.
 
 Reference model
 ---------------
@@ -315,8 +376,10 @@ checks. The top-level testbench compares every output of the RTL and the netlist
 Open items
 ----------
 
-The block's own hold slack at FF is +5.5 ps in run 012 (see the targets of the final run in the
-README), while the chip's flat timing has read hold 4 to 6 ps worse than a block alone. Hold at the chip's level
-must therefore be checked flat with the block's netlist and parasitics, not only with the
-Liberty view. The review of the clock plan lists the tree's open findings (doc/design_review.rst,
-fourth review).
+The block's hold slack at FF is +9.1 ps in sign-off in both modes (run 013). The sign-off tool's
+closing notes (section "asap7, at 20,000 cells and more") report hold inside a block 4 to 6 ps
+worse in flat chip timing than alone, so the ECO stage repairs hold to 8 ps on the extracted block.
+The flat check of run 013 reads the block's internal hold at FF as +9.13 ps flat, the same as alone,
+for one copy under a test top. Hold at the chip's level should still be checked flat, since the
+model reads the port paths up to the margins above more kindly. The review of the clock plan lists
+the tree's remaining minor findings (``doc/design_review.rst``, fourth review).
