@@ -48,7 +48,7 @@ The planned size was corrected from the first synthesis, as the specification ex
 
 ## Release 2.1
 
-Release 2.1 is the commit that adds this section, whose parent is 91382c6. Its flow is that of commit 24dce98, on which one `make
+Release 2.1 is commit 63f7ce8. Its flow is that of commit 24dce98, on which one `make
 signoff` in a clean clone, at the thread counts that the Makefile pins (8 in every stage), built run
 013 from an empty build folder. The commits after 24dce98 change only documents, run records, the
 layout picture and the tests that need a build, none of which the build reads. `signoff run signoff/jcu.toml --release` on that build, with the locked limits beside
