@@ -305,8 +305,8 @@ instance path (``read_spef -path``). OpenSTA 3.1.0 then keeps the parasitics of 
 nets on the net inside the instance, but times each port net from the top's net that holds its
 driver, which has none. The port nets must therefore be written again as top nets, as
 ``scripts/flat_boundary.py`` does for the flat check below, or 521 port drivers go without the
-block's share of their wire. The block's SPEF names its flat instances with a bare ``/``, which
-must be escaped under the top.
+block's share of their wire (run 012's views). The block's SPEF names its flat instances with a
+bare ``/``, which must be escaped under the top.
 
 ``scripts/flat_timing.sh`` times a test top that holds one copy of ``jcu``, with a top-level flop
 on every port bit and both clocks through the top's own buffers, once flat and once with the
