@@ -280,6 +280,7 @@ module jcu #(
   ) array (
     .clk(clk),
     .rst_n_in(rst_n_in),
+    .scan_en(scan_en),
     .av_valid(av_valid),
     .av_vis(av_vis),
     .av_inv(av_inv),
@@ -352,6 +353,7 @@ module jcu #(
   jcu_regs regs (
     .clk(clk),
     .rst_n_in(rst_n_in),
+    .scan_en(scan_en),
     .wr_toggle(reg_wr_toggle),
     .wr_addr(reg_wr_addr),
     .wr_data(reg_wr_data),

@@ -4,6 +4,7 @@ module jcu_array #(
 ) (
   input  logic             clk,
   input  logic             rst_n_in,
+  input  logic             scan_en,
   input  logic             av_valid,
   input  logic [127:0]     av_vis,
   input  logic [127:0]     av_inv,
@@ -134,23 +135,65 @@ module jcu_array #(
     phase <= phase_next;
   end
 
-  // the copies load every cycle and later cycles of a slot read further down
-  // each line, which keeps av_valid and cb_valid off the enables of hundreds
-  // of flops
+  // operand lines
+  // Later cycles of a slot read further down each line, which keeps av_valid and cb_valid off the
+  // enables of hundreds of flops. Entry i is read only in the cycle after its valid flag has moved
+  // i places down, so each entry is clocked only then, through a gate of its own.
   logic [VIS_DEPTH:0][127:0] vis_line;
   logic [VIS_DEPTH:0][127:0] a_line;
   logic [C_DEPTH:0][127:0]   c_line;
+  logic [VIS_DEPTH:0]        a_load;
+  logic [VIS_DEPTH:0]        a_passed;
+  logic [VIS_DEPTH:0]        a_clk;
+  logic [C_DEPTH:0]          c_load;
+  logic [C_DEPTH:0]          c_passed;
+  logic [C_DEPTH:0]          c_clk;
 
   always_ff @(posedge clk) begin
-    vis_line[0] <= av_vis;
-    a_line[0] <= av_inv;
-    c_line[0] <= cb_inv;
-    for (int i = 1; i <= VIS_DEPTH; i++) begin
-      vis_line[i] <= vis_line[i - 1];
-      a_line[i] <= a_line[i - 1];
+    for (int i = 0; i < VIS_DEPTH; i++) begin
+      a_passed[i] <= line_rst_n[0] & a_load[i];
     end
-    for (int i = 1; i <= C_DEPTH; i++) begin
-      c_line[i] <= c_line[i - 1];
+    for (int i = 0; i < C_DEPTH; i++) begin
+      c_passed[i] <= line_rst_n[0] & c_load[i];
+    end
+  end
+
+  for (genvar i = 0; i <= VIS_DEPTH; i++) begin : a_entry
+    if (i == 0) begin : first
+      assign a_load[i] = av_valid;
+    end else begin : later
+      assign a_load[i] = a_passed[i - 1];
+    end
+
+    jcu_clock_gate gate (
+      .clk(clk),
+      .enable(a_load[i]),
+      .test_enable(scan_en),
+      .gated_clk(a_clk[i])
+    );
+
+    always_ff @(posedge a_clk[i]) begin
+      vis_line[i] <= (i == 0) ? av_vis : vis_line[i == 0 ? 0 : i - 1];
+      a_line[i] <= (i == 0) ? av_inv : a_line[i == 0 ? 0 : i - 1];
+    end
+  end
+
+  for (genvar i = 0; i <= C_DEPTH; i++) begin : c_entry
+    if (i == 0) begin : first
+      assign c_load[i] = cb_valid;
+    end else begin : later
+      assign c_load[i] = c_passed[i - 1];
+    end
+
+    jcu_clock_gate gate (
+      .clk(clk),
+      .enable(c_load[i]),
+      .test_enable(scan_en),
+      .gated_clk(c_clk[i])
+    );
+
+    always_ff @(posedge c_clk[i]) begin
+      c_line[i] <= (i == 0) ? cb_inv : c_line[i == 0 ? 0 : i - 1];
     end
   end
 

@@ -1,6 +1,7 @@
 module jcu_regs (
   input  logic        clk,
   input  logic        rst_n_in,
+  input  logic        scan_en,
 
   input  logic        wr_toggle,
   input  logic [7:2]  wr_addr,
@@ -113,16 +114,29 @@ module jcu_regs (
   end
 
   // an event in the clearing cycle is counted after the clear
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < COUNTERS; i++) begin
+  for (genvar i = 0; i < COUNTERS; i++) begin : counter
+    logic count_clk;
+
+    jcu_clock_gate gate (
+      .clk(clk),
+      .enable(~rst_n_local | count_clear[i] | count_events[i]),
+      .test_enable(scan_en),
+      .gated_clk(count_clk)
+    );
+
+    logic [31:0] value;
+
+    always_ff @(posedge count_clk) begin
       if (!rst_n_local) begin
-        event_count[i] <= 32'h0;
+        value <= 32'h0;
       end else if (count_clear[i]) begin
-        event_count[i] <= 32'(count_events[i]);
+        value <= 32'(count_events[i]);
       end else if (count_events[i]) begin
-        event_count[i] <= event_count[i] + 32'd1;
+        value <= value + 32'd1;
       end
     end
+
+    assign event_count[i] = value;
   end
 
   // read multiplexer

@@ -30,7 +30,8 @@ for file in $files; do
 done
 
 iverilog -g2012 -o "$work/sim" -s jcu_fourstate_tb \
-  model/fakeram_256x128.sv tests/fourstate/ICGx1_ASAP7_75t_L.v "${sources[@]}" \
+  model/fakeram_256x128.sv tests/fourstate/ICGx1_ASAP7_75t_L.v tests/fourstate/ICGx8DC_ASAP7_75t_L.v \
+  "${sources[@]}" \
   tests/fourstate/jcu_fourstate_tb.sv > "$work/compile.log" 2>&1 \
   || { grep -v 'sorry: constant selects' "$work/compile.log" | tail -n 20; fail "iverilog failed, see $work/compile.log"; }
 

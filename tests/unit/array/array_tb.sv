@@ -43,6 +43,7 @@ module array_tb #(
   jcu_array #(.NUM_CMUL(NUM_CMUL), .TAG_W(TAG_W)) dut (
     .clk        (clk),
     .rst_n_in   (rst_n_in),
+    .scan_en    (1'b0),
     .av_valid   (av_valid),
     .av_vis     (av_vis),
     .av_inv     (av_inv),

@@ -104,6 +104,7 @@ module regs_tb;
   jcu_regs regs (
     .clk(clk),
     .rst_n_in(rst_n_port),
+    .scan_en(1'b0),
     .active_set(status_in[0]),
     .swap_pending(status_in[1]),
     .active_loaded(status_in[2]),
@@ -936,18 +937,18 @@ module regs_tb;
     begin_test("counters wrap at 32 bits");
     idle_axi(1);
     @(negedge clk);
-    force regs.event_count[0] = 32'hFFFF_FFFE;
-    force regs.event_count[1] = 32'hFFFF_FFFE;
-    force regs.event_count[2] = 32'hFFFF_FFFE;
-    force regs.event_count[3] = 32'hFFFF_FFFE;
-    force regs.event_count[4] = 32'hFFFF_FFFE;
+    force regs.counter[0].value = 32'hFFFF_FFFE;
+    force regs.counter[1].value = 32'hFFFF_FFFE;
+    force regs.counter[2].value = 32'hFFFF_FFFE;
+    force regs.counter[3].value = 32'hFFFF_FFFE;
+    force regs.counter[4].value = 32'hFFFF_FFFE;
     m_count = '{default: 32'hFFFF_FFFE};
     #0.1;
-    release regs.event_count[0];
-    release regs.event_count[1];
-    release regs.event_count[2];
-    release regs.event_count[3];
-    release regs.event_count[4];
+    release regs.counter[0].value;
+    release regs.counter[1].value;
+    release regs.counter[2].value;
+    release regs.counter[3].value;
+    release regs.counter[4].value;
     expect_read(ADDR_MATRIX_COUNT, 32'hFFFF_FFFE, OKAY);
     pulse_events(6'h37, 3);
     for (int i = 0; i < 5; i++) begin

@@ -1,0 +1,16 @@
+module ICGx8DC_ASAP7_75t_L (GCLK, ENA, SE, CLK);
+  output GCLK;
+  input ENA;
+  input SE;
+  input CLK;
+
+  reg enable_latch;
+
+  always @(CLK or ENA or SE) begin
+    if (!CLK) begin
+      enable_latch <= ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latch;
+endmodule
