@@ -12,15 +12,30 @@ set block [ord::get_db_block]
 set_routing_layers -signal M2-M7 -clock M5-M6
 set_wire_rc -clock -layer M5
 
-# SRAM clock pins off the tree
+# SRAM clock gates off the tree
 # The tree builder gives macros a tree of their own and clocks them well ahead of the registers, so
-# the SRAMs are taken off and hung on the register tree once it is built.
-set rams {}
+# the gate in front of each SRAM is taken off and hung on the register tree once it is built. The
+# gate itself stays on the macro, so that the macro is clocked only in its access cycles.
+set ram_gates {}
 foreach inst [$block getInsts] {
-  if { [[$inst getMaster] getName] eq "fakeram_256x128" } {
-    [$inst findITerm clk] disconnect
-    lappend rams $inst
+  if { [[$inst getMaster] getName] ne "fakeram_256x128" } {
+    continue
   }
+  set gate ""
+  foreach iterm [[[$inst findITerm clk] getNet] getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set gate [$iterm getInst]
+    }
+  }
+  if { $gate eq "" || ![string match ICG* [[$gate getMaster] getName]] } {
+    error "[$inst getName] clock is not driven by a clock gate"
+  }
+  [[$gate findITerm GCLK] getNet] setSigType CLOCK
+  [$gate findITerm CLK] disconnect
+  lappend ram_gates [list $gate $inst]
+}
+if { [llength $ram_gates] != 4 } {
+  error "expected four SRAM clock gates, found [llength $ram_gates]"
 }
 
 # clock tree
@@ -111,7 +126,11 @@ foreach inst [$block getInsts] {
   if { ![string match ICG* [[$inst getMaster] getName]] } {
     continue
   }
-  foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+  set clock_net [[$inst findITerm CLK] getNet]
+  if { $clock_net eq "NULL" } {
+    continue
+  }
+  foreach iterm [$clock_net getITerms] {
     if { [$iterm isOutputSignal] && [dict exists $tree [$iterm getInst]] } {
       dict set gate_feeds [$iterm getInst] 1
     }
@@ -254,9 +273,9 @@ dict for {buffer entry} $tree {
 }
 puts "$moved buffers moved, $fed buffers fed from their own side of the SRAMs"
 
-# SRAM clock pins on the register tree
-# Each SRAM gets a leaf buffer of its own beside its clock pin, fed from the net that feeds the
-# nearest register leaf, so that its 25 fF pin slows no register leaf.
+# SRAM clock gates on the register tree
+# Each SRAM gate sits beside the macro's clock pin and is fed from the net that feeds the nearest
+# register leaf, so that neither the gate nor the 25 fF pin slows a register leaf.
 proc leaf_buffers { net } {
   set leaves {}
   set nets [list $net]
@@ -290,8 +309,8 @@ proc center { box } {
 }
 
 set leaves [leaf_buffers [[$block findBTerm clk] getNet]]
-set leaf_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
-foreach inst $rams {
+foreach entry $ram_gates {
+  lassign $entry gate inst
   set pin [$inst findITerm clk]
   lassign [center [$pin getBBox]] pin_x pin_y
   set best ""
@@ -303,17 +322,11 @@ foreach inst $rams {
       set nearest $leaf
     }
   }
-  set name [string map {/ _} [$inst getName]]
-  set buffer [odb::dbInst_create $block $leaf_master clkbuf_$name]
-  set net [odb::dbNet_create $block clknet_$name]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
-  [$buffer findITerm Y] connect $net
-  $pin connect $net
-  $buffer setLocation $pin_x $pin_y
-  $buffer setPlacementStatus PLACED
-  puts [format "%s clock fed beside %s, %.1f um away" [$inst getName] [$nearest getName] \
-    [expr { double($best) / [$block getDbUnitsPerMicron] }]]
+  [$gate findITerm CLK] connect [[$nearest findITerm A] getNet]
+  $gate setLocation $pin_x $pin_y
+  $gate setPlacementStatus PLACED
+  puts [format "%s clock gate %s fed beside %s, %.1f um away" [$inst getName] [$gate getName] \
+    [$nearest getName] [expr { double($best) / [$block getDbUnitsPerMicron] }]]
 }
 
 set_propagated_clock [all_clocks]
@@ -327,12 +340,12 @@ estimate_parasitics -placement
 # operand registers that feed them. A gate whose registers arrive on average more than 15 ps ahead of the
 # free registers of clk gets a buffer on its clock input, up to four, measured again after each.
 # Registers behind a gate whose enable is tied high carry no clock in the flow's timing and count
-# for nothing here.
-proc mean_arrival { registers } {
+# for nothing here. An SRAM clock pin counts as a register of its gate.
+proc mean_arrival { pins } {
   set sum 0.0
   set count 0
-  foreach register $registers {
-    set arrival [get_property [get_pins $register/CLK] arrival_max_rise]
+  foreach pin $pins {
+    set arrival [get_property [get_pins $pin] arrival_max_rise]
     if { [string is double -strict $arrival] && $arrival < 1e6 } {
       set sum [expr { $sum + $arrival }]
       incr count
@@ -357,11 +370,13 @@ while { [llength $nets] } {
       lappend nets [list [[$inst findITerm Y] getNet] $gate]
     } elseif { [string match ICG* [$master getName]] } {
       lappend nets [list [[$inst findITerm GCLK] getNet] [$inst getName]]
-    } elseif { [$master isSequential] && [[$iterm getMTerm] getName] eq "CLK" } {
+    } elseif { ([$master isSequential] && [[$iterm getMTerm] getName] eq "CLK")
+               || ([$master isBlock] && [[$iterm getMTerm] getName] eq "clk") } {
+      set pin [$inst getName]/[[$iterm getMTerm] getName]
       if { $gate eq "" } {
-        lappend free [$inst getName]
+        lappend free $pin
       } else {
-        dict lappend gated $gate [$inst getName]
+        dict lappend gated $gate $pin
       }
     }
   }

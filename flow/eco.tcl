@@ -90,7 +90,8 @@ if { abs($difference) > 12 && [llength $chain] } {
 # determinant-reciprocal unit, capture clock 123 ps early). Its clock input is delayed by whole
 # buffers, up to four, while the paths launched from its registers keep 40 ps of setup. Hold into
 # its registers may fall to -20 ps, since the hold repair below mends those paths (mostly scan
-# inputs) with delay cells. Slacks are in ps.
+# inputs) with delay cells. An SRAM counts as a register of its gate, with its address, data and
+# enable pins as capture pins and its read data as launch pins. Slacks are in ps.
 proc pin_slack { pin_name property } {
   set pin [get_pins -quiet $pin_name]
   if { $pin eq "" } {
@@ -113,7 +114,7 @@ proc gate_registers { gate } {
       set master [[$inst getMaster] getName]
       if { [string match BUF* $master] } {
         lappend nets [[$inst findITerm Y] getNet]
-      } elseif { [string match *DF* $master] } {
+      } elseif { [string match *DF* $master] || [[$inst getMaster] isBlock] } {
         lappend registers [$inst getName]
       }
     }
@@ -125,11 +126,29 @@ proc gate_slacks { registers } {
   set capture_hold 1e30
   set launch_setup 1e30
   foreach register $registers {
-    foreach pin {D SI} {
+    set inputs {D SI}
+    set outputs {QN Q}
+    set inst [[ord::get_db_block] findInst $register]
+    if { [[$inst getMaster] isBlock] } {
+      set inputs {}
+      set outputs {}
+      foreach iterm [$inst getITerms] {
+        set name [[$iterm getMTerm] getName]
+        if { [$iterm getNet] eq "NULL" || $name eq "clk" } {
+          continue
+        }
+        if { [$iterm isInputSignal] } {
+          lappend inputs $name
+        } elseif { [$iterm isOutputSignal] } {
+          lappend outputs $name
+        }
+      }
+    }
+    foreach pin $inputs {
       set capture_setup [expr { min($capture_setup, [pin_slack $register/$pin slack_max]) }]
       set capture_hold [expr { min($capture_hold, [pin_slack $register/$pin slack_min]) }]
     }
-    foreach pin {QN Q} {
+    foreach pin $outputs {
       set launch_setup [expr { min($launch_setup, [pin_slack $register/$pin slack_max]) }]
     }
   }
