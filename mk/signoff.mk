@@ -24,6 +24,7 @@ $(call project_check,utilization,env FLOORPLAN_DB=$(BUILD_DIR)/2_floorplan.odb F
   $(CHECK_OPENROAD) scripts/utilization.tcl)
 $(call project_check,slvt_share,env DB=$(BUILD_DIR)/7_final.odb $(CHECK_OPENROAD) scripts/slvt_share.tcl)
 $(call project_check,clock_insertion,env DB=$(BUILD_DIR)/7_final.odb $(CHECK_OPENROAD) scripts/clock_insertion.tcl)
+$(call project_check,macro_clocks,env DB=$(BUILD_DIR)/7_final.odb $(CHECK_OPENROAD) scripts/macro_clocks.tcl)
 $(call project_check,views,env VIEWS=$(BUILD_DIR)/views $(CHECK_OPENROAD) scripts/check_views.tcl)
 $(call project_check,flat_timing,env VIEWS=$(BUILD_DIR)/views scripts/flat_timing.sh)
 @passed=$$(grep -c '^RESULT .* PASS$$' $(PROJECT_SUMMARY)); \
