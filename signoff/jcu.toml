@@ -125,3 +125,9 @@ reason = "registers are 32-bit words and bits [1:0] of the address are ignored, 
 [[retimed]]
 registers = ["detinv.r0*"]
 reason = "the seed register r0 takes the seed table's output; its bit 9 is always 1 (seeds lie between 513 and 1020) and synthesis names the other nine bits after the table output seed"
+
+# The workload's power at 1 GHz, of which the 8 mW that [power] macro_mw adds for the four SRAMs is a
+# fixed allowance for their static drop that no design change recovers.
+[[goal]]
+figure = "power_mw"
+max = 40.0
