@@ -280,6 +280,41 @@ run 012 and stays listed.
      - Open.
      - Hold at FF in ``shift``
 
+Changes after freeze: power
+---------------------------
+
+Three RTL changes after freeze have the sign-off power report of run 013 as their reason. Each
+changes only which cycles a register or SRAM sees a clock edge, and none changes a cycle of the
+function.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 26 28
+
+   * - ID
+     - Report line and change
+     - Fix
+     - Covered by
+   * - P-1
+     - ``tables/table0/macro`` to ``table3/macro``: 2.69 mW internal power each, with ``ce_in``
+       high in 9.5 to 17.8% of the cycles. Each SRAM's clock is gated by its registered chip
+       enable.
+     - ``ICGx8DC_ASAP7_75t_L`` in ``jcu_sram_256x128``, hung on the register tree by the clock
+       tree stage
+     - ``tests/unit/tables`` (a read one cycle late fails), bench, ``gatesim``, ``macro_clocks``
+       project check (fails on run 013), sign-off ``power`` and hold at FF
+   * - P-2
+     - ``array/lane_operands[].x_source``, ``a_line`` and ``c_line``: 792 flops on free branches
+       at 1.15 mW, with data that changes at most once a slot. Each line entry is clocked only in
+       the cycle after its valid flag reaches it.
+     - four gates in ``jcu_array``
+     - ``tests/unit/array`` at 2 to 6 multipliers, bench, ``gatesim``, ``array_clones``
+   * - P-3
+     - ``regs/event_count``: 156 flops at 0.20 mW that change only on events. Each counter is
+       clocked only on an event, a clear or reset.
+     - five gates in ``jcu_regs``
+     - ``tests/unit/regs``, bench runs ``axi`` and ``workload`` (counter values)
+
 Reset coverage
 --------------
 
@@ -333,8 +368,12 @@ Limits of the coverage
   determinant-reciprocal unit became faster.
 - R2-4: the 20 ps allowance is in the constraints, but no sign-off limit holds it, so only the SDC
   review and the timing report show it.
-- Three mutants of the draw with seed 2 survive, and no test at the ports can catch them at
-  ``NUM_CMUL`` = 4:
+- Three mutants of the draw with seed 2 survive the testbench, and no test at the ports can catch
+  them at ``NUM_CMUL`` = 4. Each is caught by a unit test at its module's ports, applied as a patch
+  (``tests/unit/crossbar``, ``tests/unit/sequencer`` and ``tests/unit/detinv_stall``). The same
+  holds for ``reads_pending[shadow_set]`` stuck at 0 in the default draw (``tests/unit/tables``),
+  which needs a writer faster than the determinant-reciprocal unit. The sign-off mutant check
+  counts only benches of the top, so it still lists them:
 
   - ``crossbar.c_stage[0]`` stuck at 1 makes ``cb_valid`` constant and loads ``cb_inv`` in every
     cycle. Reads are issued only in slot cycles 0 and 2, so the channel register behind

@@ -494,21 +494,24 @@ its defaults and repairs long clock nets itself.
    * - Clock gate
      - ``ICGx1_ASAP7_75t_L`` in ``jcu_clock_gate``
      - by global placement, with its unit
-   * - SRAM clock pin leaf, one for each SRAM
-     - ``BUFx12_ASAP7_75t_L``
+   * - SRAM clock gate, one for each SRAM
+     - ``ICGx8DC_ASAP7_75t_L`` in ``jcu_sram_256x128``
      - at the SRAM's clock pin
    * - Balance chain
      - ``BUFx4_ASAP7_75t_L``
      - at the port of the shorter tree
 
-The gates serve the wide data registers that load on an enable. No gate is cloned or placed by
+The gates serve the wide data registers that load on an enable, the operand lines of the
+correction array, the event counters and the SRAMs. No gate is cloned or placed by
 region. The tree builder gives each gate output a subtree and puts the gates on a separate tree,
 which it balances against the free registers of ``clk`` only coarsely. Once the tree is built,
 each gate whose registers arrive on average more than 15 ps ahead of the free registers gets a
 ``BUFx4_ASAP7_75t_L`` on its clock input, up to four, and the arrivals are measured again after
-each. The ECO stage adds the same buffers on extracted wires to a gate whose registers capture
-with less than 5 ps of setup while the paths they launch keep 40 ps. The correction array, the
-sequencer, the register block and the control state of the units are on free branches.
+each. An SRAM clock pin counts as a register of its gate. The ECO stage adds the same buffers on
+extracted wires to a gate whose registers capture with less than 5 ps of setup while the paths
+they launch keep 40 ps, with an SRAM's address, data and enable pins as its capture pins and its
+read data as its launch pins. The multipliers and sums of the correction array, the sequencer, the
+control registers and the control state of the units are on free branches.
 
 .. list-table::
    :header-rows: 1
@@ -526,9 +529,17 @@ sequencer, the register block and the control state of the units are on free bra
      - A bundle (visibility, inverse, zero flag, tag), C operand
      - 285, 129
    * - Tables
+     - 9
+     - write buffer, write word of each parity, read channel of each parity, one SRAM each
+     - 137, 128 each, one SRAM each
+   * - Correction array
+     - 4
+     - entries 0 and 1 of the visibility and A lines, entries 0 and 1 of the C line
+     - 256 each, 128 each
+   * - Register block
      - 5
-     - write buffer, write word of each parity, read channel of each parity
-     - 137, 128 each
+     - one event counter each
+     - 32 each
    * - Determinant-reciprocal unit
      - 19
      - two beat buffers, work copy, one group for each step of the iteration, multiplier operands
@@ -539,16 +550,25 @@ sequencer, the register block and the control state of the units are on free bra
      - 15 entries, output register
      - 158 each
    * - Total
-     - 43
+     - 56
      -
      -
 
 At ``NUM_CMUL`` = 6 the crossbar has one more gate, for a held copy of the visibility.
 
-The tree builder would give the SRAMs a tree of their own, clocked well ahead of the registers.
-Their clock pins are therefore disconnected before the tree is built. Afterwards each SRAM gets a
-leaf buffer beside its clock pin, fed from the net that feeds the nearest free register leaf, so
-that its 25 fF pin slows no register leaf.
+Each SRAM is clocked through a gate of its own, enabled by the registered chip enable that also
+drives ``ce_in``, so the macro sees clock edges only in its access cycles and the read returns in
+the same cycle as with a free clock. The gate's test enable is ``scan_en``, so in shift the macros
+are clocked with ``ce_in`` low, as before the gates. ``ICGx1_ASAP7_75t_L`` would give about 190 ps
+of rise transition at TT into the macro's 25 fF pin, so the gate is ``ICGx8DC_ASAP7_75t_L``, the
+kit's strongest, whose table gives under 30 ps. The tree builder would give the gates and SRAMs a
+tree of their own, clocked well ahead of the registers. The gates' clock inputs are therefore
+disconnected before the tree is built. Afterwards each gate is placed beside its SRAM's clock pin
+and fed from the net that feeds the nearest free register leaf, so that neither the gate nor the
+25 fF pin slows a register leaf. A project check (``macro_clocks``) holds that each SRAM clock pin
+of the final netlist is driven by its own gate, and reports each SRAM's clock arrival against the
+mean arrival of the flops that drive its address, data and enables at SS and FF, with hold into
+the SRAM at FF at least 6 ps.
 
 The tree builder sets branch points by geometry. One that falls on an SRAM is pushed to the
 macro's far edge, and a branch across an SRAM is routed round it, because the SRAM buses fill M6
@@ -712,6 +732,60 @@ the output register and the buffer pointers. Outputs leave from flops next to th
 clock-to-output delay and the wire. The 20 ps allowed between the arrivals at the two clock ports
 is added to the uncertainty of every path between the clocks, so those paths have 50 ps of setup
 and 28 ps of hold uncertainty.
+
+Power
+-----
+
+Power is judged on the ``workload`` test of the testbench at 1 GHz, over the window from
+``workload_start_ns`` to ``workload_end_ns``, at TT, on the final netlist with its extracted
+parasitics and the activity of a simulation without cell delays, so glitch power is left out. The
+SRAM has a typical view only, so every power figure is an estimate. The specification's limits
+add 2 mW for each SRAM (8 mW for the four) as the static-drop assumption, and no design change
+recovers it.
+
+The block must draw at most 40.0 mW, which the sign-off configuration holds as a goal on
+``power_mw``. The budget by sign-off's groups is below. Leakage is counted inside the groups.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Run 013
+     - Budget
+     - What holds it
+   * - Macros, with the 8 mW allowance
+     - 19.4 mW
+     - 10.5 mW
+     - SRAM clock gates
+   * - Clock tree
+     - 4.7 mW
+     - 4.5 mW
+     - gated operand lines and counters
+   * - Sequential
+     - 8.3 mW
+     - 7.5 mW
+     - gated operand lines and counters
+   * - Combinational
+     - 17.4 mW
+     - 17.5 mW
+     - SRAM read data held between accesses
+   * - Total
+     - 49.8 mW
+     - 40.0 mW
+     -
+
+The SRAM's Liberty charges 1.345 pJ of internal power on each edge of its clock, whatever
+``ce_in`` is, which is 2.69 mW a macro at 1 GHz. The workload enables the four macros in 9.5%,
+10.2%, 17.8% and 14.4% of the cycles (run 013), so with the clock gated the macros should draw
+about 1.4 mW of the 10.8 mW. Between accesses the macro's read data then holds, and the read
+channel multiplexers stop switching.
+
+A flop on a free branch costs about 2.1 uW at 1 GHz in run 013 even when its data holds: 1.26 uW
+in its clock pin and about 0.8 uW as its share of the leaf buffers (2.98 mW in 306 leaves). Each
+entry of the correction array's operand lines is read in one cycle of a 4-cycle slot and changes
+at most once a slot, so it is clocked only in the cycle after its valid flag reaches it. The
+event counters are clocked only on an event, a clear or reset. The multiplier pipelines load new
+products in every cycle of full-rate traffic and stay on free branches.
 
 Size
 ----
