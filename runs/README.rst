@@ -235,7 +235,11 @@ mutants set aside by the tool's rule); its one survivor is again the wait of a s
 for the old set's reads (``reads_pending[shadow_set]`` stuck at 0, ``rtl/jcu_tables.sv`` line
 134), which the check did not prove equivalent in that run and which stays listed as unreachable
 from the ports (R2-1 and R2-3 in ``doc/design_review.rst``). In run 013 the default draw caught 30
-of 30 and 20 of 20 (three and one mutants set aside).
+of 30 and 20 of 20 (three and one mutants set aside). Each of the four survivors is now caught by a
+unit test at its module's ports with the mutant applied as a patch (``tests/unit/tables``,
+``crossbar``, ``sequencer`` and ``detinv_stall``). The tables test needs a writer faster than the
+determinant-reciprocal unit, so none of the four is shown reachable from the block's ports, and
+the sign-off check, which counts only benches of the top, still lists them.
 
 The ECO stage's detailed route stopped on DRT-1231 at pins that it had not touched, or ended with
 violations, whenever it had work (runs 008, 011 and the forced trial of run 012). Every violation
