@@ -8,8 +8,9 @@ copy. The Jones stream and the AXI4-Lite slave are on the north edge, and the cl
 reset and the scan ports on the south edge. The ports and registers are specified in the interface
 specification (``doc/interface.rst``).
 
-The block is signed off in ``func`` and ``shift`` (release 2.1, run 013), and the views are built
-from the final routed database of that run.
+The block is signed off in ``func`` and ``shift`` (release 2.2, run 014), and the views are built
+from the final routed database of that run. It draws 39.2 mW at 1 GHz on the testbench's workload
+(TT, estimate, 8 mW of it the allowance for the SRAMs), 627 mW for the chip's 16 copies.
 
 Placement
 ---------
@@ -120,12 +121,12 @@ Sign-off analyses the static drop for this feed with 2 mW for each SRAM (estimat
      - Run
    * - Static, VDD, from the pads to the cells
      - 3% of the supply
-     - 1.82% (12.7 mV), on the west edge
-     - 013
+     - 1.69% (11.8 mV), in the south-west
+     - 014
    * - Static, VSS
      - 3% of the supply
-     - 1.17% (8.2 mV)
-     - 013
+     - 1.14% (8.0 mV)
+     - 014
 
 The 3% limit of the specification is the block's share of the drop. The drop in the chip's grid
 above M9 (bumps, redistribution and package) adds to it and must be budgeted by the chip.
@@ -138,7 +139,7 @@ by two, with its rising edges aligned with those of ``clk``. The block times the
 two clocks as synchronous paths and allows 20 ps of difference between the arrivals at its two
 clock ports, which it adds to their setup and hold uncertainty. The chip must deliver both clocks
 to every copy within that difference. The two trees inside the block are balanced to within 30 ps of
-each other (0.1 ps at SS in run 013). In scan shift both ports run at 100 MHz, and
+each other (9.8 ps at SS in run 014). In scan shift both ports run at 100 MHz, and
 ``s_axi_aclk`` is not divided.
 
 The timing model gives the insertion delay of each tree as the clock tree path of its port. OpenSTA
@@ -319,15 +320,15 @@ more kindly than the margins below.
 .. list-table::
    :header-rows: 1
 
-   * - Figure (run 013)
+   * - Figure (run 014)
      - Flat
      - Block alone
    * - Worst setup inside the block, SS
-     - +8.75 ps
-     - +8.75 ps
+     - +13.07 ps
+     - +13.07 ps
    * - Worst hold inside the block, FF
-     - +9.13 ps
-     - +9.13 ps
+     - +0.55 ps
+     - +7.67 ps
 
 The block alone is timed with its own constraints, whose ports are driven by ``BUFx2_ASAP7_75t_R``;
 flat, its clock and data ports see the top's own drivers. Timed against the model, the port paths
@@ -336,17 +337,17 @@ read differently from flat:
 .. list-table::
    :header-rows: 1
 
-   * - Check (run 013)
+   * - Check (run 014)
      - Model kinder than flat, worst
      - Model harsher than flat, worst
      - Margin for the chip
    * - Setup at SS
-     - 36.8 ps at the inputs (``s_axi_araddr[7]``), 3.5 ps at the outputs
-     - 16.7 ps (``s_axi_wdata[14]``)
+     - 39.1 ps (``s_axi_wvalid``)
+     - 16.8 ps (``s_axi_wdata[3]``)
      - 40 ps
    * - Hold at FF
-     - 17.1 ps at the inputs (``s_axi_araddr[7]``), 11.1 ps at the outputs (``vis_ready``)
-     - 7.7 ps (``vis_valid``)
+     - 17.1 ps (``s_axi_araddr[3]``)
+     - none (−3.5 ps at ``s_axi_rdata[30]``)
      - 20 ps
 
 The model's input setup and hold values are check values, which a cell delay derate does not reach,
@@ -376,10 +377,12 @@ checks. The top-level testbench compares every output of the RTL and the netlist
 Open items
 ----------
 
-The block's hold slack at FF is +9.1 ps in sign-off in both modes (run 013). The sign-off tool's
+The block's hold slack at FF is +7.7 ps in sign-off in both modes (run 014). The sign-off tool's
 closing notes (section "asap7, at 20,000 cells and more") report hold inside a block 4 to 6 ps
 worse in flat chip timing than alone, so the ECO stage repairs hold to 8 ps on the extracted block.
-The flat check of run 013 reads the block's internal hold at FF as +9.13 ps flat, the same as alone,
-for one copy under a test top. Hold at the chip's level should still be checked flat, since the
+The flat check of run 014 reads the block's internal hold at FF as +0.55 ps flat against +7.67 ps
+alone, for one copy under a test top with ``clk_axi`` 20 ps late. The path runs from an event
+counter, whose clock is now gated, to the AXI4-Lite read data register, and its 7.1 ps loss is more
+than the margin allows for. It was not investigated further. Hold at the chip's level should still be checked flat, since the
 model reads the port paths up to the margins above more kindly. The review of the clock plan lists
 the tree's remaining minor findings (``doc/design_review.rst``, fourth review).

@@ -752,26 +752,32 @@ The block must draw at most 40.0 mW, which the sign-off configuration holds as a
    * - Group
      - Run 013
      - Budget
+     - Run 014
      - What holds it
    * - Macros, with the 8 mW allowance
      - 19.4 mW
      - 10.5 mW
+     - 9.9 mW
      - SRAM clock gates
    * - Clock tree
      - 4.7 mW
      - 4.5 mW
+     - 4.4 mW
      - gated operand lines and counters
    * - Sequential
      - 8.3 mW
+     - 7.5 mW
      - 7.5 mW
      - gated operand lines and counters
    * - Combinational
      - 17.4 mW
      - 17.5 mW
+     - 17.4 mW
      - SRAM read data held between accesses
    * - Total
      - 49.8 mW
      - 40.0 mW
+     - 39.2 mW
      -
 
 The SRAM's Liberty charges 1.345 pJ of internal power on each edge of its clock, whatever

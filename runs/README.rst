@@ -147,8 +147,19 @@ Each run that decided something has a record beside this table. Slack is the wor
      - 0
      - 62,954 synthesized, 66,773 placed
      - 10,000
+   * - 014
+     - df3a99c
+     - ``make signoff`` in a clean clone, one commit at 8 threads: clock gates on the SRAMs, 39.21 mW
+       on the workload
+     - +13.1
+     - 0.0
+     - +7.7
+     - 0
+     - 0
+     - 63,597 synthesized, 68,648 placed
+     - 10,188
 
-``runs/signoff.csv`` holds the figures of run 013 as ``signoff run --record`` wrote them.
+``runs/signoff.csv`` holds the figures of run 014 as ``signoff run --record`` wrote them.
 
 Project checks
 --------------
@@ -162,8 +173,10 @@ Project checks
      - Run 007
      - Run 012
      - Run 013
+     - Run 014
    * - Four-state reset (Icarus), control outputs known after reset
      - none unknown
+     - pass
      - pass
      - pass
      - pass
@@ -174,15 +187,18 @@ Project checks
      - pass
      - pass
      - pass
+     - pass
    * - Array register sinks on the final database
      - at most 24
      - 20
      - 20
      - 21
      - 21
+     - 19
    * - Array clones equivalent
      - every clone
      - 548 proved
+     - pass
      - pass
      - pass
      - pass
@@ -192,21 +208,25 @@ Project checks
      - 53.9%
      - 55.3%
      - 55.3%
+     - 55.4%
    * - SLVT share of cells
      - at most 35%
      - 26.5%
      - 26.9%
      - 28.1%
      - 28.1%
+     - 25.1%
    * - Mean insertion delay, ``clk`` against ``clk_axi``
      - within 30 ps
      - 36.6 ps
      - 7.3 ps
      - 0.1 ps
      - 0.1 ps
+     - 9.8 ps
    * - Views: ports of LEF, Liberty and netlists agree, every arc timed
      - no fault
      - not run
+     - pass (525 port bits)
      - pass (525 port bits)
      - pass (525 port bits)
      - pass (525 port bits)
@@ -216,6 +236,14 @@ Project checks
      - not run
      - not run
      - pass (hold +9.13 ps flat and alone, model 36.8 and 17.1 ps kinder)
+     - pass (hold +0.55 ps flat and +7.67 ps alone, model 39.1 and 17.1 ps kinder)
+   * - SRAM clock pins, each driven by its own gate; arrivals and hold into the SRAMs at FF
+     - own gate, hold at least 6 ps
+     - not run
+     - not run
+     - not run
+     - fails when run on its database afterwards (a buffer drives each pin)
+     - pass (hold +8.8 ps or more)
 
 Open items
 ----------
@@ -252,5 +280,11 @@ such a fault is left to sign-off's DRC and LVS.
 by moving them, so it cuts the router to one pass and expects the stage to stop on the markers left,
 the planted one among them. Whether the router mends that short given all its passes was not run.
 The test needs a routed build and is not part of CI.
+
+In run 014 the flat check reads the block's worst internal hold at FF 7.1 ps worse flat than alone
+(+0.55 against +7.67 ps, an event counter into the AXI4-Lite read data register with ``clk_axi``
+20 ps late at the top), more than the 6 ps that the ECO's 8 ps margin allows for, and the model's
+setup optimism (39.1 ps) lies within 0.9 ps of its 40 ps margin. Both pass their bars, and neither
+was investigated further.
 
 Run 007's two misses, hold at FF and the static drop on VDD, were closed in runs 009 to 012.
