@@ -189,8 +189,9 @@ Sign-off and project checks
 ``runs/signoff.csv`` still held run 013's figures, which the power (39.21 against 49.81 mW) and the
 wire length (386,176 against 352,550 um) left beyond their tolerance. ``runs/signoff.csv`` was
 recorded again from this build (commit 8a41857). ``make signoff`` in the same clone at that commit,
-where every stage was up to date, and ``signoff run signoff/jcu.toml --release`` then gave the
-verdicts that the README states for release 2.2. The power goal passed at 39.21 mW.
+where every stage was up to date, then gave ``SIGNOFF PASS jcu: 29 passed`` with all ten project
+checks passing, and ``signoff run signoff/jcu.toml --release`` gave ``SIGNOFF PASS jcu: 29 passed;
+not applicable: frozen, antenna, rebuilt, levels, faults``. The power goal passed at 39.21 mW.
 
 The mutant check caught 30 of 30 (one more proved equivalent, two set aside) and 20 of 20 (one set
 aside). The mutants set aside by the tool's rule are ``tables.active_set`` stuck at 1 in the word

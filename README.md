@@ -7,49 +7,72 @@ station Jones matrices arrive raw from the calibration solver and are inverted o
 256x128 SRAM tables, an active and a shadow set. The block is a flat ASAP7 hard macro closed at
 1.0 GHz at SS (0.63 V, 100 C), and the correlator chip carries 16 copies.
 
-![Routed jcu from run 013: the four SRAMs as columns across the core, the determinant-reciprocal unit in the channel between the two pairs, the Jones and AXI4-Lite pins on the north edge between the pairs, visibilities in on the west edge and corrected matrices out on the east edge, M8 and M9 supply straps over the whole block](doc/images/jcu_routed.png)
+![Routed jcu from run 014: the four SRAMs as columns across the core, the determinant-reciprocal unit in the channel between the two pairs, the Jones and AXI4-Lite pins on the north edge between the pairs, visibilities in on the west edge and corrected matrices out on the east edge, M8 and M9 supply straps over the whole block](doc/images/jcu_routed.png)
 
-**Status: signed off, release 2.1.** `make signoff` on a clean clone of the release commit gives
-`SIGNOFF PASS` in `func` and `shift` (run 013, `runs/013-eco-stage-and-flat-timing.rst`), at the
-frozen outline of 207.414 x 130.410 um (27,048.9 um2) with T in Q5.17, and every project check
-passes. The SRAM has only a typical timing view, so the slack on its paths and the power are
-estimates. The ECO stage repairs hold to 8 ps on the routed, extracted block and routes its
+**Status: signed off, release 2.2.** `make signoff` on the build of the release commit gives
+`SIGNOFF PASS` in `func` and `shift` (run 014, `runs/014-power-recovery.rst`), at the frozen
+outline of 207.414 x 130.410 um (27,048.9 um2) with T in Q5.17, with 39.2 mW on the workload
+against a goal of 40 mW, and every project check passes. Each SRAM, each entry of the correction
+array's operand lines and each event counter is clocked only when it is used. The SRAM has only a
+typical timing view, so the slack on its paths and the power are estimates. The ECO stage repairs hold to 8 ps on the routed, extracted block and routes its
 changes without rerouting the rest. The flat timing of the hand-off views and the margins that
 the chip must allow when it times the block's ports against the timing model are given in
 `doc/integration.rst`. The limits of the tests are listed in `runs/README.rst`.
 
 ## Targets
 
-Figures come from run 013, one `make signoff` on a clean clone of commit 24dce98 at the
+Figures come from run 014, one `make signoff` on a clean clone of commit df3a99c at the
 Makefile's 8 threads, unless the row names another run. The SRAM has only a typical timing view,
 so slack on paths through it, and the power, are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput | 250 M matrices/s | 250.0 | 013, bench `workload` |
-| Latency, input to first direction (item 4) | at most 20 cycles, constant | 18 on every output, every direction count, both table parities, with table updates and swaps in traffic | 013, bench `workload`, `dircount`, `swap` |
-| Setup at SS, routed, extracted | 0 ps | +8.7 ps | 013 |
-| Hold at FF, routed, extracted | 0 ps (6 ps for the chip's flat timing) | +9.1 ps in `func` and `shift` | 013 |
-| Signal transition at SS | at most 320 ps | 272.9 ps, no pin over | 013 |
-| Clock port skew | within 50 ps of the mean | 23.5 ps | 013 |
-| Clock slew at TT | at most 60 ps | 41.2 ps | 013 |
-| Insertion delay, `clk` against `clk_axi` | within 30 ps | 0.1 ps | 013 |
-| Outline | 1.6:1, 54% starting utilization | 207.414 x 130.410 um, 55.3% (59.8% final) | 013 |
-| Layers | signals M1 to M7, M8 and M9 power only | as required | 013 |
-| SLVT share | at most 35% of cells | 28.1% | 013 |
-| Array register fanout (item 7) | at most 24 sinks, clones equivalent | 21 sinks, every clone proved equivalent | 013 |
-| Static IR drop | at most 3% per rail | VDD 1.82%, VSS 1.17% (estimate, 2 mW an SRAM) | 013 |
-| Power, workload at 1 GHz | | 49.8 mW (estimate, typical-only SRAM view) | 013 |
-| Size | about 50,000 placed cells (estimate) | 62,954 after synthesis, 66,773 placed with taps, fill aside | 013 |
-| DRC, LVS | no marker beyond a stock block's | pass | 013 |
-| Sign-off, `func` and `shift` | SIGNOFF PASS | SIGNOFF PASS, 29 passed | 013 |
+| Throughput | 250 M matrices/s | 250.0 | 014, bench `workload` |
+| Latency, input to first direction (item 4) | at most 20 cycles, constant | 18 on every output, every direction count, both table parities, with table updates and swaps in traffic | 014, bench `workload`, `dircount`, `swap` |
+| Setup at SS, routed, extracted | 0 ps | +13.1 ps | 014 |
+| Hold at FF, routed, extracted | 0 ps (6 ps for the chip's flat timing) | +7.7 ps in `func` and `shift` | 014 |
+| Signal transition at SS | at most 320 ps | 252.5 ps, no pin over | 014 |
+| Clock port skew | within 50 ps of the mean | 21.2 ps | 014 |
+| Clock slew at TT | at most 60 ps | 49.4 ps | 014 |
+| Insertion delay, `clk` against `clk_axi` | within 30 ps | 9.8 ps | 014 |
+| Outline | 1.6:1, 54% starting utilization | 207.414 x 130.410 um, 55.4% (60.5% final) | 014 |
+| Layers | signals M1 to M7, M8 and M9 power only | as required | 014 |
+| SLVT share | at most 35% of cells | 25.1% | 014 |
+| Array register fanout (item 7) | at most 24 sinks, clones equivalent | 19 sinks, every clone proved equivalent | 014 |
+| Static IR drop | at most 3% per rail | VDD 1.69%, VSS 1.14% (estimate, 2 mW an SRAM) | 014 |
+| Power, workload at 1 GHz | at most 40.0 mW | 39.2 mW (estimate, typical-only SRAM view; 8 mW of it is the limits' allowance for the SRAMs) | 014 |
+| Size | about 50,000 placed cells (estimate) | 63,597 after synthesis, 68,648 placed with taps, fill aside | 014 |
+| DRC, LVS | no marker beyond a stock block's | pass | 014 |
+| Sign-off, `func` and `shift` | SIGNOFF PASS | SIGNOFF PASS, 29 passed | 014 |
 
 The planned size was corrected from the first synthesis, as the specification explains.
 
+## Release 2.2
+
+Release 2.2 is commit RELEASE_COMMIT. Its flow is that of commit df3a99c, on which one `make
+signoff` in a clean clone, at the thread counts that the Makefile pins (8 in every stage), built run
+014 from an empty build folder. That first verdict failed only the `record` check, because
+`runs/signoff.csv` still held run 013's power and wire length. The file was recorded again from the
+build in commit 8a41857. The commits after df3a99c change only documents, run records, the layout
+picture and `runs/signoff.csv`, none of which the build reads, so `make signoff` in the same clone
+at 8a41857 found every stage up to date and judged the same build. It and `signoff run
+signoff/jcu.toml --release`, with the locked limits beside the checkout, gave:
+
+```
+make signoff:            SIGNOFF PASS jcu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+signoff run --release:   SIGNOFF PASS jcu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+```
+
+The power on the workload fell from 49.8 mW (run 013) to 39.2 mW. The four SRAMs' clock gates took
+9.45 mW of it, and the gates of the operand lines and counters most of the rest
+(`runs/014-power-recovery.rst`). The release bars admit no open item, and none is listed. What the
+tests do not reach is listed under the open items of `runs/README.rst` and the limits of the
+coverage in `doc/design_review.rst`.
+
 ## Release 2.1
 
-Release 2.1 is commit 63f7ce8. Its flow is that of commit 24dce98, on which one `make
-signoff` in a clean clone, at the thread counts that the Makefile pins (8 in every stage), built run
+Release 2.1, superseded by 2.2, is commit 63f7ce8. Its flow is that of commit 24dce98, on which
+one `make signoff` in a clean clone, at the thread counts that the Makefile pins (8 in every stage), built run
 013 from an empty build folder. The commits after 24dce98 change only documents, run records, the
 layout picture and the tests that need a build, none of which the build reads. `signoff run signoff/jcu.toml --release` on that build, with the locked limits beside
 the checkout, gave:
@@ -58,9 +81,7 @@ the checkout, gave:
 SIGNOFF PASS jcu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 ```
 
-The release bars admit no open item, and none is listed. What the tests do not reach is listed
-under the open items of `runs/README.rst` and the limits of the coverage in
-`doc/design_review.rst`.
+Its power on the workload was 49.8 mW.
 
 ## Release 2.0
 
@@ -100,11 +121,11 @@ OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout, and the s
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: sign-off checks lock, design, bench, mutants and coverage, the unit and script tests, the flow through placement, the early sign-off and the floorplan and scan check (about 22 minutes in a dry run of 24dce98) |
+| `make ci` | The test command: sign-off checks lock, design, bench, mutants and coverage, the unit and script tests, the flow through placement, the early sign-off and the floorplan and scan check (about 21 minutes in a dry run of 0ba8002) |
 | `make synth`, `floorplan`, `pdn`, `place` | The flow through placement, into `build/jcu/` |
 | `make cts`, `route`, `finish`, `views` | Clock tree, routing, GDS and the hand-off views |
 | `make eco` | The last hold and setup repair, on the routed database and its extraction, ahead of `finish` (part of `make signoff`). It stops unless the router ends with no violation and leaves the other nets' wires in place |
-| `make signoff` | Rebuilds everything and runs `signoff` and the project's own checks (2 hours 22 minutes in run 013 at 8 threads, 25 GB in detailed routing) |
+| `make signoff` | Rebuilds everything and runs `signoff` and the project's own checks (3 hours 17 minutes in run 014 at 8 threads with other work beside it, 2 hours 22 minutes in run 013; 27 GB in detailed routing) |
 | `make picture` | The layout picture above, from the final database |
 | `tests/eco/planted_short [BUILD]` | The ECO stage on a copy of a routed build with a short planted on M3 must stop (about 22 minutes at 4 threads, not in CI) |
 | `tests/flat/bad_inputs VIEWS [VIEWS]` | The flat-timing check on a build's views, on the same views with the SPEF read without its instance path, and on views with a model known to be too kind (not in CI) |
