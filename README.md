@@ -49,7 +49,7 @@ The planned size was corrected from the first synthesis, as the specification ex
 
 ## Release 2.2
 
-Release 2.2 is commit RELEASE_COMMIT. Its flow is that of commit df3a99c, on which one `make
+Release 2.2 is commit 0cd55f0. Its flow is that of commit df3a99c, on which one `make
 signoff` in a clean clone, at the thread counts that the Makefile pins (8 in every stage), built run
 014 from an empty build folder. That first verdict failed only the `record` check, because
 `runs/signoff.csv` still held run 013's power and wire length. The file was recorded again from the
