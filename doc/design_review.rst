@@ -96,7 +96,7 @@ First review
        the chip.
      - minor
      - Drop is measured from supply bumps at the pitch that the specification states.
-     - Sign-off ``ir`` with ``power.sources`` along the strap under each bump pad, run 007: VSS 1.54%, VDD 3.36%; run 013: VSS 1.17%, VDD 1.82% (estimate)
+     - Sign-off ``ir`` with ``power.sources`` along the strap under each bump pad, run 007: VSS 1.54%, VDD 3.36%; run 013: VSS 1.17%, VDD 1.82%; run 014: VSS 1.14%, VDD 1.69% (estimates)
 
 Second review
 -------------
@@ -247,7 +247,10 @@ run 012 and stays listed.
      - Fixed. The ECO stage repairs hold to 8 ps on the routed, extracted block and routes its
        buffers without rerouting the rest. In run 013 it added 2 hold buffers and rerouted 4 nets, with no other net's wires changed, and sign-off reads
        +9.1 ps in ``func`` and ``shift`` at FF with setup +8.7 ps at SS. The flat check of run 013's views reads
-       the block's internal hold at FF as +9.13 ps, the same as alone.
+       the block's internal hold at FF as +9.13 ps, the same as alone. In run 014 sign-off reads
+       +7.7 ps, and the flat check reads +0.55 ps flat against +7.67 ps alone on a path from a
+       gated event counter to the AXI4-Lite read data register, a loss of 7.1 ps that is more than
+       the margin assumes. That path is listed in ``runs/README.rst`` and was not investigated.
      - Hold at FF in sign-off, project check ``flat_timing``
    * - R4-4
      - ``vis_valid`` and ``cor_ready`` end at clock-gate enables, clocked 95 to 174 ps before
