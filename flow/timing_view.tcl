@@ -42,6 +42,20 @@ if { ![regsub {nom_voltage\s*:\s*[0-9.]+;} $model $voltage_map model]
   || ![regsub {(cell \("jcu"\) \{\s*area\s*:\s*)[0-9.]+} $model "\\1$outline" model] } {
   error "unexpected layout of jcu_$corner.lib"
 }
-set file [open $views/jcu_$corner.lib w]
+# write_timing_model's own model, kept beside the build's objects for the flat check's bad inputs
+file mkdir $build/objects
+set file [open $build/objects/jcu_${corner}_nominal.lib w]
 puts -nonewline $file $model
 close $file
+
+# the arcs that the chip times against: the block's derates in setup and hold, earliest and latest
+# clock to output, tables by transition and load, and the limits they hold for
+source flow/model_arcs.tcl
+set models [model_arcs::run $model $corner $views/jcu_$corner.spef $build/objects]
+
+# jcu_<corner>.lib holds the latest clock-to-output delays, jcu_<corner>_min.lib the earliest
+foreach {side name} {max jcu_$corner min jcu_${corner}_min} {
+  set file [open $views/[subst $name].lib w]
+  puts -nonewline $file [dict get $models $side]
+  close $file
+}

@@ -9,7 +9,8 @@ export FUNC_SDC := $(abspath $(FUNC_SDC))
 cts: $(BUILD_DIR)/5_cts.odb
 route: $(BUILD_DIR)/6_route.odb
 finish: $(BUILD_DIR)/jcu.gds $(REPORTS)/final.png
-views: $(VIEWS)/jcu.lef $(VIEWS)/jcu.v $(VIEWS)/jcu.sdc $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/jcu_$(corner).lib $(VIEWS)/jcu_$(corner).spef)
+views: $(VIEWS)/jcu.lef $(VIEWS)/jcu.v $(VIEWS)/jcu.sdc \
+	$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/jcu_$(corner).lib $(VIEWS)/jcu_$(corner)_min.lib $(VIEWS)/jcu_$(corner).spef)
 eco: $(BUILD_DIR)/6_eco.odb
 
 $(STAMPS)/cts.hash: $(BUILD_DIR)/4_place.odb $(FLOW_SDC) flow/corners.tcl flow/rc.tcl flow/summary.tcl flow/cts.tcl flow/scan_reorder.tcl \
@@ -18,7 +19,7 @@ $(STAMPS)/route.hash: $(BUILD_DIR)/5_cts.odb $(FLOW_SDC) flow/corners.tcl flow/r
 $(STAMPS)/eco.hash: $(BUILD_DIR)/6_route.odb $(BUILD_DIR)/6_route.spef $(FLOW_SDC) flow/corners.tcl flow/rc.tcl flow/summary.tcl \
 	flow/eco.tcl
 $(STAMPS)/finish.hash: $(BUILD_DIR)/6_eco.odb $(FLOW_SDC) flow/corners.tcl flow/rc.tcl flow/summary.tcl flow/finish.tcl
-$(STAMPS)/views.hash: $(BUILD_DIR)/7_final.odb $(FUNC_SDC) flow/corners.tcl flow/views.tcl flow/timing_view.tcl
+$(STAMPS)/views.hash: $(BUILD_DIR)/7_final.odb $(FUNC_SDC) flow/corners.tcl flow/views.tcl flow/timing_view.tcl flow/model_arcs.tcl
 
 $(BUILD_DIR)/5_cts.odb: $(STAMPS)/cts.hash
 	@mkdir -p $(REPORTS) $(LOGS)
@@ -63,9 +64,20 @@ $(OBJECTS)/jcu_model.sdc: $(FUNC_SDC)
 	@mkdir -p $(@D)
 	sed -e '/set_driving_cell/d' -e '/set_load/d' $< > $@
 
-$(VIEWS)/jcu_%.lib: $(STAMPS)/views.hash $(OBJECTS)/jcu_model.sdc
-	@mkdir -p $(VIEWS) $(LOGS)
-	CORNERS=$* MODEL_SDC=$(abspath $(OBJECTS)/jcu_model.sdc) $(OPENROAD) flow/timing_view.tcl 2>&1 | tee $(LOGS)/8_view_$*.log
+# The three sessions run side by side, since each times every port's paths at several transitions
+# and loads for its model's tables (flow/model_arcs.tcl), one corner a session as before.
+$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/jcu_$(corner).lib $(VIEWS)/jcu_$(corner)_min.lib) &: $(STAMPS)/views.hash \
+	$(OBJECTS)/jcu_model.sdc
+	@mkdir -p $(VIEWS) $(LOGS) $(OBJECTS)
+	@for corner in $(VIEW_CORNERS); do \
+	  ( CORNERS=$$corner MODEL_SDC=$(abspath $(OBJECTS)/jcu_model.sdc) $(OPENROAD) flow/timing_view.tcl \
+	    > $(LOGS)/8_view_$$corner.log 2>&1; echo $$? > $(OBJECTS)/view_$$corner.status ) & \
+	done; wait; \
+	for corner in $(VIEW_CORNERS); do \
+	  tail -n 3 $(LOGS)/8_view_$$corner.log; \
+	  [ "$$(cat $(OBJECTS)/view_$$corner.status)" = 0 ] || { echo "timing view $$corner failed, see $(LOGS)/8_view_$$corner.log"; \
+	    rm -f $(VIEWS)/jcu_$$corner.lib $(VIEWS)/jcu_$${corner}_min.lib; exit 1; }; \
+	done
 
 $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/jcu_$(corner).spef): $(VIEWS)/jcu_%.spef: $(VIEWS)/jcu_%.lib
 

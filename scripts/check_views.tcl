@@ -4,7 +4,8 @@ set views [expr { [info exists ::env(VIEWS)] ? $::env(VIEWS) : "build/jcu/views"
 set lef_path [expr { [info exists ::env(LEF)] ? $::env(LEF) : "$views/jcu.lef" }]
 set netlist_paths [expr { [info exists ::env(NETLISTS)] ? $::env(NETLISTS) : "$views/jcu.v $views/jcu_pwr.v" }]
 set liberty_paths [expr { [info exists ::env(LIBERTY)] ? $::env(LIBERTY) :
-  "$views/jcu_slow.lib $views/jcu_typical.lib $views/jcu_fast.lib" }]
+  "$views/jcu_slow.lib $views/jcu_typical.lib $views/jcu_fast.lib $views/jcu_slow_min.lib $views/jcu_typical_min.lib
+  $views/jcu_fast_min.lib" }]
 set work [expr { [info exists ::env(WORK_DIR)] ? $::env(WORK_DIR) : "build/checks/views" }]
 
 # Ports that the timing model leaves without an arc. Functional mode holds scan_en at 0, the slave

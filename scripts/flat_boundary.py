@@ -2,16 +2,21 @@ import re
 import sys
 
 
-def read_ports(path):
+# With top_ports, each port net ends on a port of the top of the same name (flat_top_limits), else
+# on the top's flop of the port (flat_top).
+def read_ports(path, top_ports):
     ends = {}
     with open(path) as table:
         for line in table:
             bit, direction, _clock, flop = line.split()
             base, _, index = bit.partition("[")
+            if top_ports:
+                ends[bit] = (bit, bit, "I" if direction == "input" else "O", "*P")
+                continue
             net = "top_" + base + ("[" + index if index else "")
-            ends[bit] = (net, flop + (":QN" if direction == "input" else ":D"), "O" if direction == "input" else "I")
+            ends[bit] = (net, flop + (":QN" if direction == "input" else ":D"), "O" if direction == "input" else "I", "*I")
     for port in ("clk", "s_axi_aclk"):
-        ends[port] = (port + "_block", port + "_block_buffer:Y", "O")
+        ends[port] = (port + "_block", port + "_block_buffer:Y", "O", "*I")
     return ends
 
 
@@ -20,7 +25,8 @@ def read_ports(path):
 # net is written again as its top net, the port node on the top's flop or clock buffer pin.
 def main():
     spef_path, ports_path, out_path, instance = sys.argv[1:5]
-    ends = read_ports(ports_path)
+    top_ports = sys.argv[5:6] == ["top_ports"]
+    ends = read_ports(ports_path, top_ports)
     names = {}
     written = set()
     header = []
@@ -68,7 +74,7 @@ def main():
                 port = ports[0]
                 if port not in ends:
                     sys.exit(f"port {port} of the SPEF is not in {ports_path}")
-                top_net, top_pin, direction = ends[port]
+                top_net, top_pin, direction, kind = ends[port]
                 net_index = block[0].split()[1][1:]
                 section = None
                 for text in block:
@@ -81,7 +87,7 @@ def main():
                         section = fields[0]
                         out.write(text)
                     elif fields[0] == "*P":
-                        out.write(f"*I {top_pin} {direction}\n")
+                        out.write(f"{kind} {top_pin} {direction}\n")
                     elif fields[0] == "*I":
                         fields[1] = rename(fields[1], net_index, port, top_net, top_pin)
                         out.write(" ".join(fields) + "\n")

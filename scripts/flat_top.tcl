@@ -5,6 +5,12 @@ set leaf_fanout 16
 set buffer BUFx12_ASAP7_75t_L
 set flop DFFHQNx2_ASAP7_75t_L
 
+# the conditions that the models state for their pins (max_transition on inputs, max_capacitance on
+# outputs), from the script that writes them
+source [file join [file dirname [info script]] .. flow model_arcs.tcl]
+set max_data_transition $model_arcs::max_data_transition
+set max_output_load $model_arcs::max_output_load
+
 # block ports, from the module header of the netlist
 set ports {}
 set file [open $views/jcu.v]
@@ -148,6 +154,67 @@ foreach clock [dict keys $domains] {
 puts $sdc "set_propagated_clock \[all_clocks\]"
 puts $sdc [join $derates \n]
 puts $sdc "set_case_analysis 0 \[get_pins launch_scan_en/QN\]"
+close $sdc
+
+# second test top: the same clock trees, each data input driven from a port of the top at the
+# models' max_transition and each output loaded with their max_capacitance, timed from and to the
+# ideal edge of its clock
+set verilog [open $work/flat_top_limits.v w]
+set names {clk s_axi_aclk}
+foreach name [dict keys $ports] {
+  if { $name ni $clock_ports } {
+    lappend names $name
+  }
+}
+puts $verilog "module flat_top_limits ([join $names {, }]);"
+puts $verilog "  input clk;\n  input s_axi_aclk;"
+dict for {name shape} $ports {
+  lassign $shape direction msb lsb
+  if { $name in $clock_ports } {
+    puts $verilog "  wire ${name}_block;"
+  } elseif { $msb eq "" } {
+    puts $verilog "  $direction $name;"
+  } else {
+    puts $verilog "  $direction \[$msb:$lsb\] $name;"
+  }
+}
+foreach port $clock_ports {
+  puts $verilog "  $buffer ${port}_root_0 (.A($port), .Y(${port}_root_0_y));"
+  puts $verilog "  $buffer ${port}_root_1 (.A(${port}_root_0_y), .Y(${port}_root));"
+  puts $verilog "  $buffer ${port}_block_buffer (.A(${port}_root), .Y(${port}_block));"
+}
+set connections {}
+foreach name [dict keys $ports] {
+  lappend connections [expr { $name in $clock_ports ? ".$name\(${name}_block)" : ".$name\($name)" }]
+}
+puts $verilog "  jcu u_jcu ([join $connections {, }]);"
+puts $verilog "endmodule"
+close $verilog
+
+set sdc [open $work/flat_top_limits.sdc w]
+puts $sdc "create_clock -name clk -period 1000 \[get_ports clk\]"
+puts $sdc "create_generated_clock -name clk_axi -source \[get_ports clk\] -divide_by 2 \[get_ports s_axi_aclk\]"
+foreach clock [dict keys $domains] {
+  foreach check {setup hold} {
+    puts $sdc "set_clock_uncertainty -$check [dict get $uncertainty $clock $check] \[get_clocks $clock\]"
+  }
+}
+puts $sdc "set_propagated_clock \[all_clocks\]"
+puts $sdc [join $derates \n]
+puts $sdc "set_case_analysis 0 \[get_ports scan_en\]"
+dict for {port sinks} $bits {
+  set clock [dict get {clk clk s_axi_aclk clk_axi} $port]
+  foreach sink $sinks {
+    lassign $sink bit direction
+    if { $direction eq "input" } {
+      puts $sdc "set_input_delay 0 -clock $clock \[get_ports {$bit}\]"
+      puts $sdc "set_input_transition $max_data_transition \[get_ports {$bit}\]"
+    } else {
+      puts $sdc "set_output_delay 0 -clock $clock \[get_ports {$bit}\]"
+      puts $sdc "set_load $max_output_load \[get_ports {$bit}\]"
+    }
+  }
+}
 close $sdc
 
 puts "flat_top: [llength [dict get $bits clk]] flops on clk, [llength [dict get $bits s_axi_aclk]] on clk_axi, $delay_stages delay stages"
