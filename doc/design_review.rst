@@ -248,9 +248,11 @@ run 012 and stays listed.
        buffers without rerouting the rest. In run 013 it added 2 hold buffers and rerouted 4 nets, with no other net's wires changed, and sign-off reads
        +9.1 ps in ``func`` and ``shift`` at FF with setup +8.7 ps at SS. The flat check of run 013's views reads
        the block's internal hold at FF as +9.13 ps, the same as alone. In run 014 sign-off reads
-       +7.7 ps, and the flat check reads +0.55 ps flat against +7.67 ps alone on a path from a
-       gated event counter to the AXI4-Lite read data register, a loss of 7.1 ps that is more than
-       the margin assumes. That path is listed in ``runs/README.rst`` and was not investigated.
+       +7.7 ps, and the flat check read +0.55 ps flat against +7.67 ps alone on a path from a
+       gated event counter to the AXI4-Lite read data register. The test top paired ``clk``'s
+       earliest arrival with ``clk_axi``'s latest 24.4 ps apart, not 20 (TM-2). With the test top
+       holding the clock contract, run 015's flat check reads +4.97 ps at that path, the worst
+       internal hold flat, at least the 2 ps that the check enforces.
      - Hold at FF in sign-off, project check ``flat_timing``
    * - R4-4
      - ``vis_valid`` and ``cor_ready`` end at clock-gate enables, clocked 95 to 174 ps before
@@ -317,6 +319,68 @@ function.
        clocked only on an event, a clear or reset.
      - five gates in ``jcu_regs``
      - ``tests/unit/regs``, bench runs ``axi`` and ``workload`` (counter values)
+
+Review of the timing model plan (release 2.3)
+---------------------------------------------
+
+The plan for timing models that the chip can time against as they are was reviewed before the
+work, against the requirements and the flat check of run 014. TM-1 to TM-4 are serious.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 28 28
+
+   * - ID
+     - Finding
+     - Fix
+     - Covered by
+   * - TM-1
+     - One Liberty cell holds one value per arc, and a chip's ``-cell_delay`` derate does not reach
+       check arcs. A model with the latest derated clock-to-output reads about 40 ps kinder in the
+       chip's hold check at SS and 20 ps in setup at FF, which a flat check of setup at SS and hold
+       at FF alone does not show.
+     - Setup and hold values carry the block's derates, delay arcs stay nominal for the chip to
+       derate, and each corner has a second model with the earliest clock-to-output for min
+       analysis (``flow/model_arcs.tcl``); the integration notes state the convention.
+     - Project check ``flat_timing``: setup and hold at SS and FF, 5 ps bound, both tops (run 015)
+   * - TM-2
+     - The test top held ``clk_axi`` 20 ps after ``clk`` early against early and late against
+       late, so a hold check from ``clk`` into ``clk_axi`` saw 20 ps plus the spread of the top's
+       buffers, with no common path to credit. The plan's diagnosis pointed into the block.
+     - The clock contract is written at the block's pins (latest of one clock less earliest of the
+       other, at most 20 ps), the test top holds exactly that, and the counter-to-read-data path is
+       timed alone and flat before the cause is named: the test top (4.4 ps of spread at FF), and
+       alone the block's own driving cells, which put ``clk`` 21 ps after ``clk_axi``.
+     - ``flat_timing`` figures ``counter_rdata_hold_ff_flat`` (+4.97 ps) and ``_alone``
+       (+16.86 ps), internal hold at FF of at least 2 ps (run 015)
+   * - TM-3
+     - Single setup and hold values from an ideal input edge hold only for the test top's drive; a
+       slower chip driver slows the first stage by 7 to 11 ps at FF.
+     - Setup and hold are tables of clock and input transition; the models state
+       ``max_transition`` and ``max_capacitance``, and the check runs a second top at those limits.
+     - ``flat_timing`` with the ``limits`` top (run 015)
+   * - TM-4
+     - A model value from ``jcu_func.sdc`` would carry its driving cells, load and uncertainty, and
+       one fitted to the flat top would be checked against itself.
+     - The values come from the block under the model constraints with its derates, its cells' own
+       checks and no uncertainty (``flow/model_arcs.tcl``, which also reproduces
+       ``write_timing_model``'s nominal values as a self-check); the flat check fits nothing.
+     - ``flat_timing``; the view logs' agreement lines
+   * - TM-5
+     - ``s_axi_wdata[3]`` read 16.8 ps harsher than flat in setup on the nominal model.
+     - Explained: the check read the slack property of the top flop's pin, which OpenSTA 3.1.0 gave
+       as 1859.13 ps where the worst path through the pin has 1815.95 ps; the model was 26.4 ps
+       kinder than that path, as its neighbours were. The check now reads path slacks.
+     - Port tables of ``flat_timing`` (run 015: no port more than 5 ps harsher)
+   * - TM-6
+     - The ``clk_axi`` offsets move a single-clock port path's top flop and the block's clock pin
+       together.
+     - The integration notes say that the offsets matter for paths between the clocks.
+     - Port tables (equal at both offsets)
+   * - TM-7
+     - 40 ps is 2% of the ``clk_axi`` period, not 4%.
+     - Moot: the margin is now 5 ps at every port.
+     - None needed
 
 Reset coverage
 --------------

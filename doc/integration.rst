@@ -8,7 +8,7 @@ copy. The Jones stream and the AXI4-Lite slave are on the north edge, and the cl
 reset and the scan ports on the south edge. The ports and registers are specified in the interface
 specification (``doc/interface.rst``).
 
-The block is signed off in ``func`` and ``shift`` (release 2.2, run 014), and the views are built
+The block is signed off in ``func`` and ``shift`` (release 2.3, run 015), and the views are built
 from the final routed database of that run. It draws 39.2 mW at 1 GHz on the testbench's workload
 (TT, estimate, 8 mW of it the allowance for the SRAMs), 627 mW for the chip's 16 copies.
 
@@ -138,7 +138,11 @@ Clocks
 by two, with its rising edges aligned with those of ``clk``. The block times the paths between the
 two clocks as synchronous paths and allows 20 ps of difference between the arrivals at its two
 clock ports, which it adds to their setup and hold uncertainty. The chip must deliver both clocks
-to every copy within that difference. The two trees inside the block are balanced to within 30 ps of
+to every copy within that difference, in these terms (the clock contract): at the block's two clock
+pins, after the chip's own derate and common-path credit, the latest arrival of either clock less
+the earliest arrival of the other is at most 20 ps. A hold check from ``clk`` into ``clk_axi``
+pairs the earliest ``clk`` with the latest ``clk_axi``, so the early and late spread of the chip's
+own buffers counts into the 20 ps. The flat check below holds exactly this contract. The two trees inside the block are balanced to within 30 ps of
 each other (9.8 ps at SS in run 014). In scan shift both ports run at 100 MHz, and
 ``s_axi_aclk`` is not divided.
 
@@ -259,8 +263,13 @@ None of them is committed.
      - Abstract with size, signal pins, supply pins on M8 and M9, and obstructions
      - 
    * - ``jcu_slow.lib``, ``jcu_typical.lib``, ``jcu_fast.lib``
-     - Timing models of ``func``, with VDD and VSS as supply pins
+     - Timing models of ``func``, with VDD and VSS as supply pins, for max (late) analysis: the
+       latest clock-to-output delays
      - SS 0.63 V 100 C, TT 0.70 V 25 C, FF 0.77 V 0 C
+   * - ``jcu_slow_min.lib``, ``jcu_typical_min.lib``, ``jcu_fast_min.lib``
+     - The same models for min (early) analysis: the earliest clock-to-output delays, the same
+       setup and hold values
+     - as above
    * - ``jcu_pwr.v``
      - Netlist as laid out, with taps, fill and decaps and their supply connections
      - 
@@ -276,13 +285,42 @@ None of them is committed.
      - 
 
 Each timing model is written in an OpenROAD session with its corner alone, because with several
-corners loaded the fast model takes the slow clock-to-output. The models are written from the
-functional constraints without ``set_driving_cell`` and ``set_load``. ``write_timing_model`` would
-count the driving cell into every arc, and the 10 fF output load into every clock-to-output arc on
-top of the load that the chip gives the pin. It ignores ``set_timing_derate``, so every arc holds
-the nominal delay of its corner, and the chip derates the model's delay arcs as it derates its own
-cells. The timing of paths inside the SRAMs rests on the kit's typical-only view of
-``fakeram_256x128`` with a 10% derate, so figures that cross an SRAM are estimates.
+corners loaded the fast model takes the slow clock-to-output. ``write_timing_model`` writes the
+model's pins from the functional constraints without ``set_driving_cell`` and ``set_load``, and
+``flow/model_arcs.tcl`` then replaces every data pin's timing from the block's own timing in the
+same session, since ``write_timing_model`` ignores ``set_timing_derate``, gives each output one
+clock-to-output arc from the latest path, and loses most of the wire between an output's driver
+and its pin. Times are in ps, capacitances in fF. The chip reads each corner's pair with
+``read_liberty -max jcu_<corner>.lib`` and ``read_liberty -min jcu_<corner>_min.lib``; one Liberty
+cell holds one value per arc, and OpenSTA 3.1.0 uses the first of two arcs between the same pins
+for both analyses.
+
+The models follow this convention, which the chip must keep:
+
+- **Setup and hold values carry the block's own derates.** Each input's setup value is the
+  block's timing with its data paths late (1.05) and its clock paths early (0.95), its hold value
+  the reverse, the SRAM at 1.10 and 0.90, with the cells' own setup and hold times and no clock
+  uncertainty. The chip adds its own uncertainty and must not apply ``set_timing_derate
+  -cell_check`` to the block, since the values are derated already.
+- **Delay arcs are nominal.** Clock-to-output arcs, and the clock tree path arcs, hold the nominal
+  delays of their corner. The chip derates them with ``set_timing_derate -cell_delay`` at 0.95
+  early and 1.05 late, as it derates its own cells.
+- **Tables and limits.** Setup and hold are tables of the transition at the clock pin (5, 20 and
+  40 ps) and at the input (5, 20 and 80 ps); clock-to-output delays are tables of the transition
+  at the clock pin and of the output net's total capacitance, which holds the pin's own
+  capacitance (its wire inside the block) and 1.44 to 92.16 fF outside. The models hold for the
+  limits they state: ``max_transition`` 80 ps on every data input and 40 ps on both clock pins,
+  and ``max_capacitance`` of the pin's own capacitance and 20 fF on every output. The port budgets'
+  own conditions (a ``BUFx2_ASAP7_75t_R`` on each input, 10 fF on each output) lie inside them.
+- **The clock contract** of the section Clocks.
+
+Under these conditions the chip times every port against the models with a margin of 5 ps in
+setup and hold at every corner, the bound that the flat check below enforces. The clock pins'
+capacitance is lumped in the model, as a total, while the chip's delay calculator sees the
+block's clock wire flat; at SS this made the model's ``clk`` arrive about 3.5 ps later behind the
+test top's driver, and it is part of the figures below. The timing of paths inside the SRAMs rests
+on the kit's typical-only view of ``fakeram_256x128`` with a 10% derate, so figures that cross an
+SRAM are estimates.
 
 The written constraints read without the SDC procedures of ``signoff`` that the committed SDC
 sources. Each port budget names the clock pin of the register nearest the mean arrival at both SS and FF as its
@@ -290,7 +328,7 @@ sources. Each port budget names the clock pin of the register nearest the mean a
 choices moved the worst setup and hold slack by 0.15 ps at most. Times are in ps and capacitances in
 fF.
 
-``scripts/check_views.tcl`` reads the abstract, the three timing models and both netlists, and
+``scripts/check_views.tcl`` reads the abstract, the six timing models and both netlists, and
 fails unless they name the same ports with the same directions and widths, and the supply pins lie
 on M8 and M9. It then places the model under a test top and times every arc once from or to its
 port at each corner, and lists the setup, hold and clock-to-output of every port in
@@ -309,53 +347,100 @@ driver, which has none. The port nets must therefore be written again as top net
 block's share of their wire (run 012's views). The block's SPEF names its flat instances with a
 bare ``/``, which must be escaped under the top.
 
-``scripts/flat_timing.sh`` times a test top that holds one copy of ``jcu``, with a top-level flop
-on every port bit and both clocks through the top's own buffers, once flat and once with the
-timing model in place of the block, at SS and FF. ``clk_axi`` reaches the block 20 ps after
-``clk`` and again 20 ps before it, the difference that the block allows. ``make signoff`` runs it
-as the project check ``flat_timing``, which fails when a net inside the block has no parasitics,
-when the block's own setup or hold slack is negative flat, or when the model reads a port path
-more kindly than the margins below.
+``scripts/flat_timing.sh`` times the block under two test tops, each once flat and once with the
+timing models in place of the block, at SS and FF, and compares setup and hold at both corners.
+The first top puts a top-level flop on every port bit; the second drives every input from a top
+port at the models' ``max_transition`` (80 ps) and loads every output with their
+``max_capacitance`` (20 fF outside the pin). Both run both clocks through the top's own buffers
+and hold the clock contract exactly, once with ``clk_axi`` late (its latest arrival 20 ps after
+``clk``'s earliest) and once early (its earliest 20 ps before ``clk``'s latest). A port path on
+one clock reads the same at both, since its top flop and the block's clock pin move together; the
+two offsets matter for the paths between the clocks, inside the block and through the ``s_axi_*``
+and ``scan_*[15]`` ports. Each port's slack
+is that of the worst path from or to it, from ``find_timing_paths``: OpenSTA 3.1.0's slack
+property of a pin can differ from the worst path through it. ``make signoff`` runs it as the
+project check ``flat_timing``, which fails when a net inside the block has no parasitics, when a
+model does not state its limits, when the block's own setup slack is negative flat or its hold
+slack is under 2 ps flat, or when a model reads any port path more than 5.0 ps more kindly than
+flat.
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure (run 014)
-     - Flat
+   * - Figure (run 015)
+     - Flat, ``clk_axi`` late
+     - Flat, ``clk_axi`` early
      - Block alone
    * - Worst setup inside the block, SS
      - +13.07 ps
      - +13.07 ps
+     - +13.07 ps
    * - Worst hold inside the block, FF
-     - +0.55 ps
+     - +4.97 ps
      - +7.67 ps
+     - +7.67 ps
+   * - Hold from ``regs/counter[3]`` into the read data register, FF
+     - +4.97 ps
+     - n/a (not the worst)
+     - +16.86 ps
 
-The block alone is timed with its own constraints, whose ports are driven by ``BUFx2_ASAP7_75t_R``;
-flat, its clock and data ports see the top's own drivers. Timed against the model, the port paths
-read differently from flat:
+The block alone is timed with its own constraints, which drive both clock ports from
+``BUFx2_ASAP7_75t_R``. The ``clk`` port carries 14.2 fF and ``s_axi_aclk`` 2.7 fF, so alone
+``clk`` reaches its pin 21 ps after ``clk_axi`` at FF, on top of the 20 ps that the constraints
+allow between the two as uncertainty. That favours hold from ``clk`` into ``clk_axi`` by the same
+amount, and the counter-to-read-data path reads +16.86 ps alone against +4.97 ps under the clock
+contract. The ECO's hold target of 8 ps on the block less the 6 ps allowed for flat timing leaves
+2 ps, which the check enforces, and flat hold inside the block is +4.97 ps at its worst.
+
+Timed against the models, the port paths read as follows (run 015, worst over all ports; the run
+record lists them by port class):
 
 .. list-table::
    :header-rows: 1
 
-   * - Check (run 014)
+   * - Check
+     - Top
      - Model kinder than flat, worst
      - Model harsher than flat, worst
-     - Margin for the chip
    * - Setup at SS
-     - 39.1 ps (``s_axi_wvalid``)
-     - 16.8 ps (``s_axi_wdata[3]``)
-     - 40 ps
+     - flops
+     - 4.26 ps (``vis_valid``)
+     - 4.27 ps (``cor_data[59]``)
+   * - Setup at SS
+     - limits
+     - 4.04 ps (``scan_in[2]``)
+     - 4.72 ps (``cor_data[83]``)
+   * - Hold at SS
+     - flops
+     - 4.21 ps (``cor_data[60]``)
+     - 3.57 ps (``cor_ready``)
+   * - Hold at SS
+     - limits
+     - 4.65 ps (``cor_data[83]``)
+     - 4.15 ps (``jm_data[28]``)
+   * - Setup at FF
+     - flops
+     - 2.28 ps (``scan_in[1]``)
+     - 2.65 ps (``jm_ready``)
+   * - Setup at FF
+     - limits
+     - 2.49 ps (``jm_last``)
+     - 2.73 ps (``cor_data[83]``)
    * - Hold at FF
-     - 17.1 ps (``s_axi_araddr[3]``)
-     - none (−3.5 ps at ``s_axi_rdata[30]``)
-     - 20 ps
+     - flops
+     - 2.51 ps (``scan_out[4]``)
+     - 2.26 ps (``cor_ready``)
+   * - Hold at FF
+     - limits
+     - 2.65 ps (``cor_data[45]``)
+     - 2.63 ps (``scan_in[7]``)
 
-The model's input setup and hold values are check values, which a cell delay derate does not reach,
-while flat timing derates the block's data and clock paths behind each input. Each output has one
-clock-to-output arc, from the latest path, which a hold check also uses. The chip must therefore
-time the block's ports with these margins on top of the model's figures, or time them flat. The
-check fails when the model goes beyond the margins. ``tests/flat/bad_inputs`` shows it failing on a
-SPEF read without its instance path and on views whose model still counted the output load.
+The chip therefore times every port against the models with a margin of 5 ps, in setup and hold at
+every corner, under the conditions of the section Views and the clock contract. The remaining
+difference comes from the lumped capacitance of the model's pins, the interpolation between the
+tables' points, and the top's drivers. ``tests/flat/bad_inputs`` shows the check failing on a SPEF
+read without its instance path and on ``write_timing_model``'s own models, which the build keeps as
+``objects/jcu_<corner>_nominal.lib``.
 
 Reference model
 ---------------
@@ -377,12 +462,13 @@ checks. The top-level testbench compares every output of the RTL and the netlist
 Open items
 ----------
 
-The block's hold slack at FF is +7.7 ps in sign-off in both modes (run 014). The sign-off tool's
+The block's hold slack at FF is +7.7 ps in sign-off in both modes (run 015). The sign-off tool's
 closing notes (section "asap7, at 20,000 cells and more") report hold inside a block 4 to 6 ps
 worse in flat chip timing than alone, so the ECO stage repairs hold to 8 ps on the extracted block.
-The flat check of run 014 reads the block's internal hold at FF as +0.55 ps flat against +7.67 ps
-alone, for one copy under a test top with ``clk_axi`` 20 ps late. The path runs from an event
-counter, whose clock is now gated, to the AXI4-Lite read data register, and its 7.1 ps loss is more
-than the margin allows for. It was not investigated further. Hold at the chip's level should still be checked flat, since the
-model reads the port paths up to the margins above more kindly. The review of the clock plan lists
-the tree's remaining minor findings (``doc/design_review.rst``, fourth review).
+Under the clock contract the flat check reads the block's internal hold at FF as +4.97 ps flat,
+against +7.67 ps alone; the worst path runs from an event counter to the AXI4-Lite read data
+register, from ``clk`` into ``clk_axi``, and reads +16.86 ps alone because the block's own
+constraints let ``clk`` reach its pin 21 ps after ``clk_axi`` (section Flat timing). The block's
+constraints were left as signed off. The models' port figures lie within 5 ps of flat, with 0.35 ps
+to spare at the worst (hold at SS, ``cor_data[83]`` at the models' limits). The review of the clock
+plan lists the tree's remaining minor findings (``doc/design_review.rst``, fourth review).

@@ -373,7 +373,30 @@ phase with it. The block times the paths between the two clocks as synchronous p
 insertion delays of the two trees within 30 ps of each other. The arrivals at the two clock ports
 must differ by no more than 20 ps on the chip. This figure is added to the setup and hold
 uncertainty of every path between the two clocks, in both directions, because the chip cannot
-repair such a path inside the macro.
+repair such a path inside the macro. In timing terms (the clock contract of the integration notes):
+at the block's clock pins, after the chip's derate and common-path credit, the latest arrival of
+either clock less the earliest of the other is at most 20 ps. The block's own constraints drive
+both clock ports from ``BUFx2_ASAP7_75t_R``, which puts ``clk``, whose port carries 14.2 fF, about
+21 ps after ``clk_axi`` at FF; that favours hold from ``clk`` into ``clk_axi`` alone, and the flat
+check holds the paths between the clocks to the contract instead (section Timing models).
+
+Timing models
+~~~~~~~~~~~~~
+
+The chip times its side of each port against the block's Liberty models, with at most 5 ps of
+margin. ``flow/model_arcs.tcl`` writes each model's data-pin arcs from the block's own timing, with
+the corner alone loaded: setup and hold with the block's derates (data late and clock early for
+setup, the reverse for hold, the SRAM at 10%), the cells' own checks and no clock uncertainty, as
+tables of the transition at the clock pin and at the input; nominal clock-to-output delays as
+tables of the clock pin's transition and the output's total load, the latest in
+``jcu_<corner>.lib`` and the earliest in ``jcu_<corner>_min.lib``; and the limits they hold for
+(``max_transition`` 80 ps on data inputs and 40 ps on clocks, ``max_capacitance`` 20 fF outside
+each output pin). The chip derates the delay arcs by 5% as its own cells and must not apply a
+check derate to the block. The project check ``flat_timing`` compares the models with the block
+timed flat under two test tops (a flop on each port; each input at ``max_transition`` and each
+output at ``max_capacitance``), in setup and hold at SS and FF, under the clock contract, and fails
+when a model reads any port path more than 5.0 ps more kindly or when the block's flat hold is under
+2 ps. Run 015: worst kinder 4.65 ps, flat internal hold at FF +4.97 ps.
 
 Resets are synchronous and active low. Each is registered once at its port and distributed through
 replicated flops, so it acts two edges after the port changes.
@@ -669,7 +692,9 @@ their timing summaries.
      - none
      - The sign-off tool's closing notes (section "asap7, at 20,000 cells and more") report hold
        inside a block 4 to 6 ps worse in flat chip timing than alone. The flow's extraction and
-       sign-off's gave the same worst hold slack at FF within 0.1 ps in run 012.
+       sign-off's gave the same worst hold slack at FF within 0.1 ps in run 012. Under the clock
+       contract the flat check reads the block's hold at FF as +4.97 ps flat against +7.67 ps alone
+       (run 015), above the 2 ps that it enforces.
 
 The route stage repairs slew, capacitance and fanout on global-route wires with a slew margin of
 25%, so that a net routed round an SRAM still meets the 320 ps limit of the cells' Liberty. In

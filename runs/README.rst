@@ -158,8 +158,20 @@ Each run that decided something has a record beside this table. Slack is the wor
      - 0
      - 63,597 synthesized, 68,648 placed
      - 10,188
+   * - 015
+     - 754d4a5
+     - ``make signoff`` in a clean clone, one commit at 8 threads: timing models with the block's
+       derates, flat check at 5 ps; layout identical to run 014
+     - +13.1
+     - 0.0
+     - +7.7
+     - 0
+     - 0
+     - 63,597 synthesized, 68,648 placed
+     - 10,188
 
-``runs/signoff.csv`` holds the figures of run 014 as ``signoff run --record`` wrote them.
+``runs/signoff.csv`` holds the figures of run 014 as ``signoff run --record`` wrote them; run 015's
+build has the same layout and passed the ``record`` check against it unchanged.
 
 Project checks
 --------------
@@ -174,8 +186,10 @@ Project checks
      - Run 012
      - Run 013
      - Run 014
+     - Run 015
    * - Four-state reset (Icarus), control outputs known after reset
      - none unknown
+     - pass
      - pass
      - pass
      - pass
@@ -188,6 +202,7 @@ Project checks
      - pass
      - pass
      - pass
+     - pass
    * - Array register sinks on the final database
      - at most 24
      - 20
@@ -195,9 +210,11 @@ Project checks
      - 21
      - 21
      - 19
+     - 19
    * - Array clones equivalent
      - every clone
      - 548 proved
+     - pass
      - pass
      - pass
      - pass
@@ -209,12 +226,14 @@ Project checks
      - 55.3%
      - 55.3%
      - 55.4%
+     - 55.4%
    * - SLVT share of cells
      - at most 35%
      - 26.5%
      - 26.9%
      - 28.1%
      - 28.1%
+     - 25.1%
      - 25.1%
    * - Mean insertion delay, ``clk`` against ``clk_axi``
      - within 30 ps
@@ -223,6 +242,7 @@ Project checks
      - 0.1 ps
      - 0.1 ps
      - 9.8 ps
+     - 9.8 ps
    * - Views: ports of LEF, Liberty and netlists agree, every arc timed
      - no fault
      - not run
@@ -230,19 +250,22 @@ Project checks
      - pass (525 port bits)
      - pass (525 port bits)
      - pass (525 port bits)
+     - pass (525 port bits)
    * - Flat timing of the views: parasitics complete, internal slack, model against flat
-     - none missing, at least 0, model at most 40 ps (setup) and 20 ps (hold) kinder
+     - none missing, at least 0 (setup) and 2 ps (hold) inside, model at most 5 ps kinder (runs 013 and 014: at least 0, model at most 40 ps setup and 20 ps hold kinder)
      - not run
      - not run
      - not run
      - pass (hold +9.13 ps flat and alone, model 36.8 and 17.1 ps kinder)
      - pass (hold +0.55 ps flat and +7.67 ps alone, model 39.1 and 17.1 ps kinder)
+     - pass (hold +4.97 ps flat and +7.67 ps alone, model at most 4.65 ps kinder)
    * - SRAM clock pins, each driven by its own gate; arrivals and hold into the SRAMs at FF
      - own gate, hold at least 6 ps
      - not run
      - not run
      - not run
      - fails when run on its database afterwards (a buffer drives each pin)
+     - pass (hold +8.8 ps or more)
      - pass (hold +8.8 ps or more)
 
 Open items
@@ -281,10 +304,11 @@ by moving them, so it cuts the router to one pass and expects the stage to stop 
 the planted one among them. Whether the router mends that short given all its passes was not run.
 The test needs a routed build and is not part of CI.
 
-In run 014 the flat check reads the block's worst internal hold at FF 7.1 ps worse flat than alone
-(+0.55 against +7.67 ps, an event counter into the AXI4-Lite read data register with ``clk_axi``
-20 ps late at the top), more than the 6 ps that the ECO's 8 ps margin allows for, and the model's
-setup optimism (39.1 ps) lies within 0.9 ps of its 40 ps margin. Both pass their bars, and neither
-was investigated further.
+In run 014 the flat check read the block's worst internal hold at FF 7.1 ps worse flat than
+alone; its test top paired the clocks' arrivals side by side, 4.4 ps harsher than the clock
+contract at FF. Run 015's check holds the contract (+4.97 ps flat, +7.67 ps alone). The block's own
+constraints drive both clock ports from the same cell while their loads differ by 11.5 fF, so alone
+the paths between the clocks are timed 21 ps away from the contract at FF; not changed in this
+release. The models read every port within 5 ps of flat with 0.35 ps to spare (run 015).
 
 Run 007's two misses, hold at FF and the static drop on VDD, were closed in runs 009 to 012.
