@@ -21,8 +21,12 @@ Verdicts
                   array_max_sinks 19, array_clones, utilization_start_pct 55.4, slvt_share_pct 25.1,
                   clock_insertion_difference_ps 9.8, macro_clocks, views_faults 0, flat_timing 0)
 
-``signoff run signoff/jcu.toml --release`` on the same build, with the locked limits beside the
-clone: see the README, section Release 2.3.
+``signoff run signoff/jcu.toml --release -j 4`` on the same build, with the locked limits beside the
+clone (about 32 minutes):
+
+.. code-block:: text
+
+   SIGNOFF PASS jcu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 The models
 ----------

@@ -7,49 +7,71 @@ station Jones matrices arrive raw from the calibration solver and are inverted o
 256x128 SRAM tables, an active and a shadow set. The block is a flat ASAP7 hard macro closed at
 1.0 GHz at SS (0.63 V, 100 C), and the correlator chip carries 16 copies.
 
-![Routed jcu from run 014: the four SRAMs as columns across the core, the determinant-reciprocal unit in the channel between the two pairs, the Jones and AXI4-Lite pins on the north edge between the pairs, visibilities in on the west edge and corrected matrices out on the east edge, M8 and M9 supply straps over the whole block](doc/images/jcu_routed.png)
+![Routed jcu from run 014, whose layout run 015 repeats exactly: the four SRAMs as columns across the core, the determinant-reciprocal unit in the channel between the two pairs, the Jones and AXI4-Lite pins on the north edge between the pairs, visibilities in on the west edge and corrected matrices out on the east edge, M8 and M9 supply straps over the whole block](doc/images/jcu_routed.png)
 
-**Status: signed off, release 2.2.** `make signoff` on the build of the release commit gives
-`SIGNOFF PASS` in `func` and `shift` (run 014, `runs/014-power-recovery.rst`), at the frozen
+**Status: signed off, release 2.3.** `make signoff` on a clean clone of the release commit gives
+`SIGNOFF PASS` in `func` and `shift` (run 015, `runs/015-timing-models.rst`), at the frozen
 outline of 207.414 x 130.410 um (27,048.9 um2) with T in Q5.17, with 39.2 mW on the workload
-against a goal of 40 mW, and every project check passes. Each SRAM, each entry of the correction
-array's operand lines and each event counter is clocked only when it is used. The SRAM has only a
-typical timing view, so the slack on its paths and the power are estimates. The ECO stage repairs hold to 8 ps on the routed, extracted block and routes its
-changes without rerouting the rest. The flat timing of the hand-off views and the margins that
-the chip must allow when it times the block's ports against the timing model are given in
-`doc/integration.rst`. The limits of the tests are listed in `runs/README.rst`.
+against a goal of 40 mW, and every project check passes. The timing models carry the block's own
+derates in their setup and hold values, give the earliest clock-to-output in a twin for min
+analysis and state the transitions and loads they hold for, so the chip times every port against
+them with 5 ps of margin, which the flat check enforces in setup and hold at SS and FF. Each SRAM,
+each entry of the correction array's operand lines and each event counter is clocked only when it
+is used. The SRAM has only a typical timing view, so the slack on its paths and the power are
+estimates. The ECO stage repairs hold to 8 ps on the routed, extracted block and routes its
+changes without rerouting the rest. The models' convention, the clock contract and the flat timing
+are given in `doc/integration.rst`. The limits of the tests are listed in `runs/README.rst`.
 
 ## Targets
 
-Figures come from run 014, one `make signoff` on a clean clone of commit df3a99c at the
-Makefile's 8 threads, unless the row names another run. The SRAM has only a typical timing view,
+Figures come from run 015, one `make signoff` on a clean clone of commit 754d4a5 at the
+Makefile's 8 threads, unless the row names another run. Its layout is identical to run 014's. The SRAM has only a typical timing view,
 so slack on paths through it, and the power, are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput | 250 M matrices/s | 250.0 | 014, bench `workload` |
-| Latency, input to first direction (item 4) | at most 20 cycles, constant | 18 on every output, every direction count, both table parities, with table updates and swaps in traffic | 014, bench `workload`, `dircount`, `swap` |
-| Setup at SS, routed, extracted | 0 ps | +13.1 ps | 014 |
-| Hold at FF, routed, extracted | 0 ps (6 ps for the chip's flat timing) | +7.7 ps in `func` and `shift` | 014 |
-| Signal transition at SS | at most 320 ps | 252.5 ps, no pin over | 014 |
-| Clock port skew | within 50 ps of the mean | 21.2 ps | 014 |
-| Clock slew at TT | at most 60 ps | 49.4 ps | 014 |
-| Insertion delay, `clk` against `clk_axi` | within 30 ps | 9.8 ps | 014 |
-| Outline | 1.6:1, 54% starting utilization | 207.414 x 130.410 um, 55.4% (60.5% final) | 014 |
-| Layers | signals M1 to M7, M8 and M9 power only | as required | 014 |
-| SLVT share | at most 35% of cells | 25.1% | 014 |
-| Array register fanout (item 7) | at most 24 sinks, clones equivalent | 19 sinks, every clone proved equivalent | 014 |
-| Static IR drop | at most 3% per rail | VDD 1.69%, VSS 1.14% (estimate, 2 mW an SRAM) | 014 |
-| Power, workload at 1 GHz | at most 40.0 mW | 39.2 mW (estimate, typical-only SRAM view; 8 mW of it is the limits' allowance for the SRAMs) | 014 |
-| Size | about 50,000 placed cells (estimate) | 63,597 after synthesis, 68,648 placed with taps, fill aside | 014 |
-| DRC, LVS | no marker beyond a stock block's | pass | 014 |
-| Sign-off, `func` and `shift` | SIGNOFF PASS | SIGNOFF PASS, 29 passed | 014 |
+| Throughput | 250 M matrices/s | 250.0 | 015, bench `workload` |
+| Latency, input to first direction (item 4) | at most 20 cycles, constant | 18 on every output, every direction count, both table parities, with table updates and swaps in traffic | 015, bench `workload`, `dircount`, `swap` |
+| Setup at SS, routed, extracted | 0 ps | +13.1 ps | 015 |
+| Hold at FF, routed, extracted | 0 ps (6 ps for the chip's flat timing) | +7.7 ps in `func` and `shift` | 015 |
+| Signal transition at SS | at most 320 ps | 252.5 ps, no pin over | 015 |
+| Clock port skew | within 50 ps of the mean | 21.2 ps | 015 |
+| Clock slew at TT | at most 60 ps | 49.4 ps | 015 |
+| Insertion delay, `clk` against `clk_axi` | within 30 ps | 9.8 ps | 015 |
+| Outline | 1.6:1, 54% starting utilization | 207.414 x 130.410 um, 55.4% (60.5% final) | 015 |
+| Layers | signals M1 to M7, M8 and M9 power only | as required | 015 |
+| SLVT share | at most 35% of cells | 25.1% | 015 |
+| Array register fanout (item 7) | at most 24 sinks, clones equivalent | 19 sinks, every clone proved equivalent | 015 |
+| Static IR drop | at most 3% per rail | VDD 1.69%, VSS 1.14% (estimate, 2 mW an SRAM) | 015 |
+| Power, workload at 1 GHz | at most 40.0 mW | 39.2 mW (estimate, typical-only SRAM view; 8 mW of it is the limits' allowance for the SRAMs) | 015 |
+| Size | about 50,000 placed cells (estimate) | 63,597 after synthesis, 68,648 placed with taps, fill aside | 015 |
+| DRC, LVS | no marker beyond a stock block's | pass | 015 |
+| Timing models against flat timing | at most 5 ps kinder, setup and hold at SS and FF | 4.65 ps worst (hold at SS, `cor_data[83]` at the models' limits) | 015 |
+| Sign-off, `func` and `shift` | SIGNOFF PASS | SIGNOFF PASS, 29 passed | 015 |
 
 The planned size was corrected from the first synthesis, as the specification explains.
 
+## Release 2.3
+
+Release 2.3 is commit 754d4a5. One `make signoff` in a clean clone of it, from an empty build
+folder, at the thread counts that the Makefile pins (8 in every stage), with the locked limits
+beside the clone, built run 015 in 3 hours 37 minutes, and `runs/signoff.csv` was already true of
+it. The commits after 754d4a5 change only documents, run records, `tests/flat/bad_inputs` and
+`scripts/flat_classes.py`, none of which the build reads. It gave:
+
+```
+make signoff:            SIGNOFF PASS jcu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+project checks:          11 passed, 0 failed
+signoff run --release:   SIGNOFF PASS jcu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+```
+
+The layout is run 014's. The models' port paths read within 5.0 ps of flat timing (worst 4.65 ps
+kinder, 4.72 ps harsher), against 39.1 ps (setup) and 17.1 ps (hold) kinder in release 2.2, and
+flat hold inside the block is +4.97 ps at FF under the clock contract (`runs/015-timing-models.rst`).
+
 ## Release 2.2
 
-Release 2.2 is commit 0cd55f0. Its flow is that of commit df3a99c, on which one `make
+Release 2.2, superseded by 2.3, is commit 0cd55f0. Its flow is that of commit df3a99c, on which one `make
 signoff` in a clean clone, at the thread counts that the Makefile pins (8 in every stage), built run
 014 from an empty build folder. That first verdict failed only the `record` check, because
 `runs/signoff.csv` still held run 013's power and wire length. The file was recorded again from the
@@ -125,23 +147,26 @@ OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout, and the s
 | `make synth`, `floorplan`, `pdn`, `place` | The flow through placement, into `build/jcu/` |
 | `make cts`, `route`, `finish`, `views` | Clock tree, routing, GDS and the hand-off views |
 | `make eco` | The last hold and setup repair, on the routed database and its extraction, ahead of `finish` (part of `make signoff`). It stops unless the router ends with no violation and leaves the other nets' wires in place |
-| `make signoff` | Rebuilds everything and runs `signoff` and the project's own checks (3 hours 17 minutes in run 014 at 8 threads with other work beside it, 2 hours 22 minutes in run 013; 27 GB in detailed routing) |
+| `make signoff` | Rebuilds everything and runs `signoff` and the project's own checks (3 hours 37 minutes in run 015 at 8 threads with other work beside it, 3 hours 17 minutes in run 014; 27 GB in detailed routing) |
 | `make picture` | The layout picture above, from the final database |
 | `tests/eco/planted_short [BUILD]` | The ECO stage on a copy of a routed build with a short planted on M3 must stop (about 22 minutes at 4 threads, not in CI) |
-| `tests/flat/bad_inputs VIEWS [VIEWS]` | The flat-timing check on a build's views, on the same views with the SPEF read without its instance path, and on views with a model known to be too kind (not in CI) |
+| `tests/flat/bad_inputs VIEWS [VIEWS]` | The flat-timing check on a build's views, on the same views with the SPEF read without its instance path, with `write_timing_model`'s own models from the build's objects folder, with run 014's test top that pairs the clocks' arrivals side by side, and on views with a model known to be too kind (about 16 minutes, not in CI) |
 
 A stage runs again only when the content of its inputs changes.
 
 ## Hand-off
 
 `make views` writes the views for the chip into `build/jcu/views/`: the GDS with the SRAM and cell
-layouts merged, the LEF abstract, Liberty models at SS, TT and FF, the netlist with and without
-supply pins and physical cells, SPEF for each corner, and the SDC of `func` and `shift`.
+layouts merged, the LEF abstract, Liberty models at SS, TT and FF with a twin of each for min
+analysis, the netlist with and without supply pins and physical cells, SPEF for each corner, and
+the SDC of `func` and `shift`. The models' setup and hold values carry the block's own derates and
+their delay arcs are nominal, for the chip to derate as its own cells (`flow/model_arcs.tcl`).
 `scripts/check_views.tcl` holds their ports against each other, and `scripts/flat_timing.sh` times
-the block flat under a test top against its timing model. The integration notes
-(`doc/integration.rst`) give the placement of the copies, pins, supply and bump plan, clocks,
-resets, scan chains, port budgets, flat timing with the margins for timing against the model, and
-the open items. The reference model
+the block flat under two test tops against its models, at SS and FF, in setup and hold, and fails
+when a model reads a port more than 5 ps more kindly than flat. The integration notes
+(`doc/integration.rst`) give the placement of the copies, pins, supply and bump plan, clocks and
+the clock contract, resets, scan chains, port budgets, the models' convention and limits, flat
+timing with the 5 ps margin for timing against the models, and the open items. The reference model
 (`model/jcu_model_pkg.sv`) and the format table of the specification are the arithmetic reference.
 
 ## Layout of the repository
