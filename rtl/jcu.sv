@@ -114,6 +114,7 @@ module jcu #(
   logic [31:0]  reg_rd_data;
   logic         axi_in_reset;
   logic         compute_in_reset;
+  logic         compute_reset_due;
 
   logic [2:0]   ndir_m1;
   logic [31:0]  threshold;
@@ -347,7 +348,8 @@ module jcu #(
     .rd_addr(reg_rd_addr),
     .axi_in_reset(axi_in_reset),
     .rd_data(reg_rd_data),
-    .compute_in_reset(compute_in_reset)
+    .compute_in_reset(compute_in_reset),
+    .compute_reset_due(compute_reset_due)
   );
 
   jcu_regs regs (
@@ -362,6 +364,7 @@ module jcu #(
     .axi_in_reset(axi_in_reset),
     .rd_data(reg_rd_data),
     .compute_in_reset(compute_in_reset),
+    .compute_reset_due(compute_reset_due),
     .ndir_m1(ndir_m1),
     .threshold(threshold),
     .swap_request(swap_request),

@@ -27,7 +27,8 @@ module jcu_axi_slave (
   output logic [7:2]  rd_addr,
   output logic        axi_in_reset,
   input  logic [31:0] rd_data,
-  input  logic        compute_in_reset
+  input  logic        compute_in_reset,
+  input  logic        compute_reset_due
 );
 
   localparam logic [1:0] RESP_OKAY = 2'b00;
@@ -56,6 +57,7 @@ module jcu_axi_slave (
 
   logic write_error;
   logic read_error;
+  logic refuse;
 
   always_ff @(posedge s_axi_aclk) begin
     aresetn_local <= aresetn_in;
@@ -86,6 +88,11 @@ module jcu_axi_slave (
     end
   end
 
+  // A ready loaded at clk_axi edge t refuses the transfer at t + 2. refuse is high in every clk
+  // cycle that ends at an edge at which the compute reset acts (compute_reset_due) or at the edge
+  // after one (compute_in_reset), so no transfer is accepted two or three clk edges after such an edge.
+  assign refuse = compute_reset_due | compute_in_reset;
+
   // response decode
   assign write_error = (wr_addr == INDEX_ID) | (wr_addr == INDEX_STATUS) | (wr_addr > INDEX_LAST) | compute_in_reset;
   assign read_error = (rd_addr > INDEX_LAST) | compute_in_reset;
@@ -104,8 +111,8 @@ module jcu_axi_slave (
     end else begin
       address_held <= address_held_next;
       data_held <= data_held_next;
-      s_axi_awready <= ~address_held_next & ~compute_in_reset;
-      s_axi_wready <= ~data_held_next & ~compute_in_reset;
+      s_axi_awready <= ~address_held_next & ~refuse;
+      s_axi_wready <= ~data_held_next & ~refuse;
 
       if (address_held & data_held & ~write_issued) begin
         wr_toggle <= ~wr_toggle;
@@ -131,7 +138,7 @@ module jcu_axi_slave (
       s_axi_rresp <= RESP_OKAY;
     end else begin
       read_busy <= read_busy_next;
-      s_axi_arready <= ~read_busy_next & ~compute_in_reset;
+      s_axi_arready <= ~read_busy_next & ~refuse;
 
       if (s_axi_rvalid) begin
         s_axi_rvalid <= ~s_axi_rready;

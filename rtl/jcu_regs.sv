@@ -11,6 +11,7 @@ module jcu_regs (
   input  logic        axi_in_reset,
   output logic [31:0] rd_data,
   output logic        compute_in_reset,
+  output logic        compute_reset_due,
 
   output logic [2:0]  ndir_m1,
   output logic [31:0] threshold,
@@ -64,6 +65,10 @@ module jcu_regs (
     rst_n_local <= rst_n_in;
     compute_in_reset <= ~rst_n_local;
   end
+
+  // high in every cycle that ends in a clk edge at which the compute reset acts,
+  // one edge before compute_in_reset, so that the slave's readies fall in time
+  assign compute_reset_due = ~rst_n_local;
 
   // write request from the clk_axi domain
   // the copy follows the toggle even in reset, so that no stale difference fires a write later

@@ -1173,7 +1173,7 @@ module jcu_tb;
     end
     if ($isunknown({s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid}))
       fail("unknown level on an AXI4-Lite control output");
-    if (reset_start >= 0 && now >= reset_start + 8 && (rst_low || now <= reset_release + 2) &&
+    if (reset_start >= 0 && now >= reset_start + 4 && (rst_low || now <= reset_release + 4) &&
         (s_axi_awready || s_axi_wready || s_axi_arready))
       fail("AXI4-Lite slave ready while the compute domain is in reset");
     if ((aw_held || write_active) && s_axi_awready)
