@@ -87,6 +87,7 @@ module regs_tb;
   logic axi_in_reset;
   logic [31:0] rd_data;
   logic compute_in_reset;
+  logic compute_reset_due;
 
   // compute side
   logic [2:0] ndir_m1;
@@ -166,6 +167,7 @@ module regs_tb;
   logic [31:0] m_count [5] = '{default: 32'h0};
   logic m_swap = 1'b0;
   logic m_compute_in_reset = 1'b1;
+  logic [1:0] compute_acted = 2'b11;
 
   logic m_awready = 1'b0;
   logic m_wready = 1'b0;
@@ -271,7 +273,7 @@ module regs_tb;
     m_write_pending = 1'b0;
   endtask
 
-  task automatic slave_step(logic acts, logic seen, logic [31:0] read_value);
+  task automatic slave_step(logic acts, logic seen, logic closed, logic [31:0] read_value);
     logic address_accept;
     logic data_accept;
     logic response_done;
@@ -326,8 +328,8 @@ module regs_tb;
         m_wr_data = s_axi_wdata;
         m_wr_strb = s_axi_wstrb;
       end
-      m_awready = ~m_address_held & ~seen;
-      m_wready = ~m_data_held & ~seen;
+      m_awready = ~m_address_held & ~closed;
+      m_wready = ~m_data_held & ~closed;
 
       busy_before = m_read_busy;
       if (m_rvalid) begin
@@ -346,7 +348,7 @@ module regs_tb;
       if (read_accept) begin
         m_rd_addr = s_axi_araddr[7:2];
       end
-      m_arready = ~m_read_busy & ~seen;
+      m_arready = ~m_read_busy & ~closed;
       m_axi_in_reset = 1'b0;
     end
   endtask
@@ -383,6 +385,7 @@ module regs_tb;
     logic compute_acts;
     logic slave_acts;
     logic seen;
+    logic closed;
     logic [31:0] read_value;
     on_axi = axi_edge;
     compute_acts = ~rst_history[1];
@@ -396,8 +399,13 @@ module regs_tb;
     seen = m_compute_in_reset;
     read_value = model_read(m_rd_addr);
     compute_step(compute_acts, events);
+    compute_acted = {compute_acted[0], compute_acts};
+
+    // the ready loaded at this edge decides the transfer two clk edges later, which is refused
+    // when the compute reset acted at this edge or at the one before
+    closed = |compute_acted;
     if (on_axi) begin
-      slave_step(slave_acts, seen, read_value);
+      slave_step(slave_acts, seen, closed, read_value);
     end
     if (compute_acts && clk_index > 4) begin
       compute_known = 1'b1;
@@ -408,6 +416,69 @@ module regs_tb;
     rst_history = {rst_history[0], rst_n};
     if (on_axi) begin
       aresetn_history = {aresetn_history[0], s_axi_aresetn};
+    end
+  end
+
+  // compute reset windows, from rst_n alone
+  // a reset first sampled low at clk edge E and high again at edge R closes the slave from E + 4 to R + 4
+  typedef struct packed {
+    longint first_low;
+    longint first_high;
+    logic low_on_axi;
+  } compute_window_t;
+
+  compute_window_t compute_windows [$];
+  logic rst_n_before = 1'b1;
+  int windows_held_at_open [2] = '{0, 0};
+  int windows_held_at_close [2] = '{0, 0};
+
+  function automatic bit window_closes(compute_window_t window, longint index);
+    return (index >= window.first_low + 4) && ((window.first_high < 0) || (index <= window.first_high + 4));
+  endfunction
+
+  function automatic void check_refused(string channel, logic valid, logic ready, compute_window_t window);
+    string high_again;
+    if (valid === 1'b1 && ready === 1'b1) begin
+      high_again = (window.first_high < 0) ? "rst_n still low" : $sformatf("R = %0d", window.first_high);
+      error($sformatf("%s taken inside the compute reset window of E = %0d, %s", channel, window.first_low,
+                      high_again));
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    compute_window_t window;
+    logic all_valid;
+    if (!rst_n && rst_n_before) begin
+      window.first_low = clk_index;
+      window.first_high = -1;
+      window.low_on_axi = axi_edge;
+      compute_windows.push_back(window);
+    end
+    if (rst_n && !rst_n_before) begin
+      compute_windows[compute_windows.size() - 1].first_high = clk_index;
+    end
+    rst_n_before = rst_n;
+
+    if (axi_edge) begin
+      all_valid = s_axi_awvalid & s_axi_wvalid & s_axi_arvalid;
+      foreach (compute_windows[i]) begin
+        window = compute_windows[i];
+        if (window_closes(window, clk_index)) begin
+          check_refused("write address", s_axi_awvalid, s_axi_awready, window);
+          check_refused("write data", s_axi_wvalid, s_axi_wready, window);
+          check_refused("read address", s_axi_arvalid, s_axi_arready, window);
+          if (all_valid && clk_index < window.first_low + 6) begin
+            windows_held_at_open[window.low_on_axi]++;
+          end
+          if (all_valid && window.first_high >= 0 && clk_index >= window.first_high + 3) begin
+            windows_held_at_close[window.low_on_axi]++;
+          end
+        end
+      end
+      while (compute_windows.size() > 0 && compute_windows[0].first_high >= 0 &&
+             clk_index > compute_windows[0].first_high + 4) begin
+        void'(compute_windows.pop_front());
+      end
     end
   end
 
@@ -1465,6 +1536,72 @@ module regs_tb;
     end
   endtask
 
+  // the master offers a write and a read from just after E + 2 on and takes every response at once
+  task automatic test_valids_through_compute_reset(logic low_on_axi, int cycles);
+    longint base;
+    longint first_low;
+    longint first_high;
+    longint reopen;
+    longint address_at;
+    longint data_at;
+    longint read_at;
+    string alignment;
+    alignment = low_on_axi ? "on a clk_axi edge" : "between clk_axi edges";
+    begin_test($sformatf("valids held through a compute reset first sampled %s, %0d cycles low", alignment, cycles));
+    next_axi_edge();
+    base = clk_index;
+    first_low = base + (low_on_axi ? 4 : 5);
+    first_high = first_low + 64'(cycles);
+    reopen = first_high + 5 + ((first_high + 5 - base) % 2);
+    address_at = -1;
+    data_at = -1;
+    read_at = -1;
+    fork
+      compute_reset_at(first_low, cycles);
+      begin
+        wait_clk_edge(first_low + 2);
+        s_axi_awaddr = ADDR_THRESHOLD;
+        s_axi_wdata = $urandom;
+        s_axi_wstrb = 4'hF;
+        s_axi_araddr = ADDR_CONTROL;
+        s_axi_awvalid = 1'b1;
+        s_axi_wvalid = 1'b1;
+        s_axi_arvalid = 1'b1;
+        s_axi_bready = 1'b1;
+        s_axi_rready = 1'b1;
+        while ((s_axi_awvalid || s_axi_wvalid || s_axi_arvalid) && clk_index < reopen + 2 * TIMEOUT) begin
+          step_axi();
+          if (clk_index > first_high + 4) begin
+            if (s_axi_awvalid && edge_awready) begin
+              address_at = clk_index;
+              s_axi_awvalid = 1'b0;
+            end
+            if (s_axi_wvalid && edge_wready) begin
+              data_at = clk_index;
+              s_axi_wvalid = 1'b0;
+            end
+            if (s_axi_arvalid && edge_arready) begin
+              read_at = clk_index;
+              s_axi_arvalid = 1'b0;
+            end
+          end
+        end
+        s_axi_awvalid = 1'b0;
+        s_axi_wvalid = 1'b0;
+        s_axi_arvalid = 1'b0;
+        idle_axi(8);
+        s_axi_bready = 1'b0;
+        s_axi_rready = 1'b0;
+      end
+    join
+    check("write address taken after the reset", 32'(address_at), 32'(reopen));
+    check("write data taken after the reset", 32'(data_at), 32'(reopen));
+    check("read address taken after the reset", 32'(read_at), 32'(reopen));
+    settle();
+    expect_write(ADDR_THRESHOLD, THRESHOLD_RESET, 4'hF, OKAY);
+    end_test();
+  endtask
+
   // random traffic with random resets, checked by the model alone
   bit random_mode = 1'b0;
 
@@ -1546,7 +1683,11 @@ module regs_tb;
     int write_errors_before;
     int read_errors_before;
     int responses_before;
+    int held_at_open_before [2];
+    int held_at_close_before [2];
     begin_test($sformatf("random traffic with random resets, %0d clk cycles", cycles));
+    held_at_open_before = windows_held_at_open;
+    held_at_close_before = windows_held_at_close;
     writes_before = model_writes_applied;
     write_errors_before = model_write_errors;
     read_errors_before = model_read_errors;
@@ -1556,12 +1697,30 @@ module regs_tb;
     random_resets(clk_index + 64'(cycles));
     random_mode = 1'b0;
     next_axi_edge();
-    s_axi_awvalid = 1'b0;
-    s_axi_wvalid = 1'b0;
-    s_axi_arvalid = 1'b0;
     s_axi_bready = 1'b1;
     s_axi_rready = 1'b1;
     events = 6'h0;
+
+    // offers still open are held to their handshakes and the missing half of a write is offered,
+    // since a half write left behind keeps the other ready low
+    for (int n = 0; n < TIMEOUT; n++) begin
+      s_axi_awvalid = s_axi_awvalid & ~edge_awready;
+      s_axi_wvalid = s_axi_wvalid & ~edge_wready;
+      s_axi_arvalid = s_axi_arvalid & ~edge_arready;
+      if (m_data_held && !m_address_held) begin
+        s_axi_awvalid = 1'b1;
+      end
+      if (m_address_held && !m_data_held) begin
+        s_axi_wvalid = 1'b1;
+      end
+      if (!(s_axi_awvalid || s_axi_wvalid || s_axi_arvalid)) begin
+        break;
+      end
+      step_axi();
+    end
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    s_axi_arvalid = 1'b0;
     idle_axi(4);
     s_axi_bready = 1'b0;
     s_axi_rready = 1'b0;
@@ -1569,6 +1728,12 @@ module regs_tb;
     $display("  %0d writes taken, %0d responses, %0d write errors, %0d read errors",
              model_writes_applied - writes_before, model_responses - responses_before,
              model_write_errors - write_errors_before, model_read_errors - read_errors_before);
+    $display("  windows with all valids high at their first clk_axi edge: %0d with E on a clk_axi edge, %0d between",
+             windows_held_at_open[1] - held_at_open_before[1],
+             windows_held_at_open[0] - held_at_open_before[0]);
+    $display("  and at their last clk_axi edge: %0d with E on a clk_axi edge, %0d between",
+             windows_held_at_close[1] - held_at_close_before[1],
+             windows_held_at_close[0] - held_at_close_before[0]);
     if (model_writes_applied - writes_before < cycles / 100 || model_read_errors - read_errors_before < 10) begin
       error("random traffic too thin to be a test");
     end
@@ -1635,8 +1800,23 @@ module regs_tb;
     test_axi_reset_alone();
     test_first_access();
     test_both_resets_mid_traffic();
+    for (int cycles = COMPUTE_RESET_CYCLES; cycles <= COMPUTE_RESET_CYCLES + 1; cycles++) begin
+      test_valids_through_compute_reset(1'b1, cycles);
+      test_valids_through_compute_reset(1'b0, cycles);
+    end
     test_random(20000);
     test_random(20000);
+
+    begin_test("compute reset windows met with all valids high at both ends and both alignments");
+    $display("  first clk_axi edge: %0d with E on a clk_axi edge, %0d between",
+             windows_held_at_open[1], windows_held_at_open[0]);
+    $display("  last clk_axi edge: %0d with E on a clk_axi edge, %0d between",
+             windows_held_at_close[1], windows_held_at_close[0]);
+    if (windows_held_at_open[0] == 0 || windows_held_at_open[1] == 0 ||
+        windows_held_at_close[0] == 0 || windows_held_at_close[1] == 0) begin
+      error("a compute reset window was never met with every valid high");
+    end
+    end_test();
 
     if (errors > 0 && failed == 0) begin
       failed++;
