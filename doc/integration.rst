@@ -198,8 +198,8 @@ Shift runs at 100 MHz with ``scan_en`` at 1, and every scan port has 4 ns of inp
 in ``shift``. In functional mode ``scan_en`` must be held at 0, and ``scan_out`` then follows the
 last flop of each chain. The ASAP7 scan flop has only an inverted output, so a chain inverts the
 data an odd or even number of times depending on its length. The chain order is in
-``reports/scan_chains.txt`` of the build. After a scan session the table contents are undefined, so
-a compute reset and a full reload must follow it.
+``reports/scan_chains.txt`` of the build. After a scan session the state of the block is undefined,
+as after power-up, so both resets and a full reload must follow it.
 
 Port budgets
 ------------

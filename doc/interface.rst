@@ -8,7 +8,8 @@ reference model.
 Cycles are counted in rising edges of ``clk`` unless ``clk_axi`` is named. A transfer on a
 valid/ready interface takes place at a rising edge at which both signals are high. Every output
 port is driven by a flop. ``vis_valid``, ``cor_ready``, ``jm_valid`` and ``jm_last`` act within their
-cycle, as the handshakes require. All other inputs are registered at the boundary before they act.
+cycle, as the handshakes require. A source may lower ``vis_valid`` or ``jm_valid`` without a
+transfer. All other inputs are registered at the boundary before they act.
 
 Ports
 -----
@@ -218,7 +219,8 @@ Data, stations and channel are taken at the accepting edge. ``vis_ready`` is hig
 cycle of every slot of S = 4 cycles (``NUM_CMUL`` = 4), so two acceptances are always a multiple of
 4 cycles apart. After a visibility with D directions is accepted, ``vis_ready`` stays low for at
 least the next D slots, and rises in the last cycle of slot D if the output buffer has room for the
-next visibility. With ``cor_ready`` held high, a new visibility can be accepted every 4·D cycles,
+next visibility. An output transfer at edge T makes room for a ``vis_ready`` that rises at edge
+T + 2 or later. With ``cor_ready`` held high, a new visibility can be accepted every 4·D cycles,
 one corrected matrix every 4 cycles. ``vis_ready`` is low while the compute domain is in reset and
 may be high, and the stream runs, during the table clear.
 
@@ -239,7 +241,8 @@ With ``cor_ready`` high, the first output of a visibility accepted at edge 0 is 
 (``cor_valid`` is high in the cycle after edge 18, and the transfer takes place at edge 19), and
 direction d from edge 18 + 4d. This latency is the same for every direction count, station pair,
 set and table update. Under back-pressure outputs wait in a 16-entry buffer, and ``vis_ready``
-stops new visibilities so that the buffer never overflows. No output is lost or repeated.
+stops new visibilities so that the buffer never overflows. Under back-pressure each output is
+presented in the cycle after the transfer of the one before it. No output is lost or repeated.
 
 ``cor_flags[0]`` is high when any narrowing of the output or of its intermediate T saturated.
 ``cor_flags[1]`` is high when either inverse used was zero: a singular matrix, a word not written
@@ -302,7 +305,7 @@ ignore writes.
      - ``THRESHOLD``
      - RW
      - 0x00100000
-     - Singularity threshold on \|det\|\ :sup:`2`, in units of 2\ :sup:`−32`
+     - [31:0] singularity threshold on \|det\|\ :sup:`2`, in units of 2\ :sup:`−32`
    * - 0x14
      - ``FLAGS``
      - RW1C
@@ -335,8 +338,9 @@ ignore writes.
      - Jones matrices written to the tables, zeroed ones included
 
 ``STATUS`` reads 0x00000008 right after the compute reset, while the clear runs, and 0x00000000
-after it. Counters are 32 bits and wrap. ``FLAGS[3]`` is set by every output with ``cor_flags[1]``
-high, ``FLAGS[2]`` by every output with ``cor_flags[0]`` high.
+after it. ``CLEARING`` falls at edge R + 257, with R as in section Resets. Counters are 32 bits
+and wrap. ``FLAGS[3]`` is set by every output with ``cor_flags[1]`` high, ``FLAGS[2]`` by every
+output with ``cor_flags[0]`` high.
 
 Each event is counted, and sets its flag, at a fixed ``clk`` edge. The register holds the new value
 from that edge on, so a read that samples at that edge includes the event.
@@ -355,10 +359,12 @@ from that edge on, so a read that samples at that edge includes the event.
      - A + 1
    * - Direction d of a visibility accepted at edge A, saturated or zeroed
      - ``SATURATED_COUNT``, ``FLAGS[2]``, ``FLAGS[3]``
-     - A + 19 + 4d, with or without back-pressure
-   * - Inverse written to its table, singular or not
+     - A + L + 1 + S·d, with L the latency at that ``NUM_CMUL`` (18 and S = 4 at 4), with or
+       without back-pressure
+   * - Inverse written to its table, singular or not, second beat accepted at edge B
      - ``MATRIX_COUNT``, ``SINGULAR_COUNT``, ``FLAGS[0]``
-     - The edge of the table write, which comes before the sets change at the next swap
+     - The edge of the table write: B + 33 in an idle unit, at most B + 54 when matrices queue
+       (``NUM_CMUL`` = 4), and always before the sets change at the next swap
 
 Responses
 ~~~~~~~~~
@@ -396,12 +402,13 @@ AXI4-Lite behaviour
 
 The slave has one write and one read in progress at most. ``awready`` and ``wready`` are high when
 the slave holds no write address, respectively no write data, and no write response is waiting,
-and the slave does not see the compute reset. Address and data may come in either order or
-together. The write is performed at the first ``clk_axi`` edge after both are held, takes effect in
-the registers at the ``clk`` edge that follows, and ``bvalid`` rises at the next ``clk_axi`` edge.
-``arready`` is high when no read is in progress. A read accepted at a ``clk_axi`` edge returns the
-register values as they stand after the ``clk`` edge that follows, with ``rvalid`` rising at the
-next ``clk_axi`` edge. ``bvalid`` and ``rvalid`` stay high until ``bready`` and ``rready``.
+except in the cycles that the reset rule in section Resets excludes. Address and data may come
+in either order or together. The write is performed at the first ``clk_axi`` edge after both are
+held, takes effect in the registers at the ``clk`` edge that follows, and ``bvalid`` rises at the
+next ``clk_axi`` edge. ``arready`` is high when no read is in progress, with the same exception. A
+read accepted at a ``clk_axi`` edge returns the register values as they stand after the ``clk``
+edge that follows, with ``rvalid`` rising at the next ``clk_axi`` edge. ``bvalid`` and ``rvalid``
+stay high until ``bready`` and ``rready``.
 
 Requests that meet
 ------------------
@@ -449,7 +456,8 @@ the case. An edge "takes" a register write when the write acts in the ``clk`` do
        or later starts the next swap
      - ``axi``, at both alignments, and ``swap``
    * - ``SWAP`` write, then a ``STATUS`` read accepted at or after the edge where ``bvalid`` rises
-     - ``SWAP_PENDING`` reads 1 until the swap has taken place
+     - ``SWAP_PENDING`` reads 1 until the swap has taken place. A ``STATUS`` read accepted earlier
+       may read ``SWAP_PENDING`` as 0 or 1
      - ``swap``
    * - Swap request against a matrix partly received or still in the unit
      - The matrix completes and is written into the old shadow set before the sets change. A first
@@ -492,7 +500,8 @@ the case. An edge "takes" a register write when the write acts in the ``clk`` do
    * - ``s_axi_aresetn`` acting after the edge that performs a write
      - The write takes effect, no response is given
      - ``reset``
-   * - ``rst_n`` acting at or before the ``clk`` edge that takes a write, or that a read samples
+   * - ``rst_n`` acting at the ``clk`` edge that takes a write, or at the ``clk`` edge after which a
+       read samples the registers
      - The access is answered with SLVERR, and a write has no effect
      - ``reset``
 
@@ -500,14 +509,17 @@ Resets
 ------
 
 A reset acts two edges after its port: sampled low at edge E, it loads the reset values at edge
-E + 2 and at every edge up to two edges after it is first sampled high again. The slave refuses new transfers in every ``clk_axi`` cycle that follows a ``clk`` edge at
-which the compute reset acted.
+E + 2 and at every edge up to two edges after it is first sampled high again. The slave accepts no
+transfer at a ``clk_axi`` edge that comes two or three ``clk`` edges after a ``clk`` edge at which
+the compute reset acted.
 
 ``rst_n`` must be low for at least 8 ``clk`` cycles and ``s_axi_aresetn`` for at least 4
 ``clk_axi`` cycles. The first access after each reset ends is accepted: a visibility in the slot
 after ``vis_ready`` rises, a register access at the first ``clk_axi`` edge after ``awready``,
-``wready`` or ``arready`` rises. ``jm_ready`` rises when the table clear is done: with edge R the first edge that samples
-``rst_n`` high, it is high in the cycle after edge R + 258. Each reset's effect on the other domain is given in the specification.
+``wready`` or ``arready`` rises. ``jm_ready`` rises when the table clear is done: with edge R the
+first edge that samples ``rst_n`` high, it is high in the cycle after edge R + 258, unless a swap
+request is pending, which keeps it low until the swap completes. Each reset's effect on the other
+domain is given in the specification.
 
-After power-up the state of the block is undefined until both resets have acted. They may be
-applied together, or one after the other in either order.
+After power-up, and after a scan session, the state of the block is undefined until both resets
+have acted. They may be applied together, or one after the other in either order.

@@ -181,8 +181,7 @@ the old active set, now the shadow, still serves the tail of the reads of earlie
 unit stalls while the buffer is full.
 
 SRAM writes are blocked while ``scan_en`` is 1 and for two cycles after it falls, because the
-write path still holds shifted bits. The tables are undefined after a scan session, and a
-``rst_n`` that follows it clears them.
+write path still holds shifted bits.
 
 Set swap
 ~~~~~~~~
@@ -196,9 +195,15 @@ A swap is requested by writing 1 to bit 0 of the ``SWAP`` register and acts as a
    falls after it.
 3. The determinant-reciprocal unit and the write buffer drain into the shadow set. A pending table
    clear finishes first.
-4. At the next slot boundary after the drain, the sets change. The loaded bit of the new active set
-   is set, ``SWAP_PENDING`` clears, and ``jm_ready`` rises again. A visibility accepted at that edge
-   takes the new set.
+4. At the next slot boundary after the drain, the sets change. At that edge the loaded bit of the
+   new active set is set and ``SWAP_PENDING`` clears, and ``jm_ready`` rises at the next edge. A
+   visibility accepted at that edge takes the new set.
+
+Outside the table clear, with W the edge that takes the ``SWAP`` write, the sets change at the
+first slot boundary at or after W + 4 in an idle unit, and at most 58 edges after the later of W
+and the edge that accepts the last beat of a partly received matrix (``NUM_CMUL`` = 4). A swap
+requested during the table clear changes the sets at the first slot boundary at or after R + 258,
+R being the first edge that samples ``rst_n`` high.
 
 Since the sets change at a slot boundary whether or not a visibility arrives, a swap completes
 without visibility traffic, for example when software loads the first solution and polls
@@ -271,8 +276,30 @@ Edges are counted after the edge that accepts the visibility (edge 0), at ``NUM_
 
 The latency of 18 cycles is within the 20 allowed. Later directions follow every 4 cycles. The
 figure is the same for every direction count, station parity, set and table update while
-``cor_ready`` stays high. At other values of ``NUM_CMUL`` the latency is also constant, and only the
-planned value is held to the limit.
+``cor_ready`` stays high. At other values of ``NUM_CMUL`` the latency is also constant, direction d
+follows S·d cycles after the first, and only the planned value is held to the limit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``NUM_CMUL``
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+   * - Slot S (cycles)
+     - 8
+     - 6
+     - 4
+     - 4
+     - 3
+   * - Latency L (edge that first drives ``cor_valid``)
+     - 26
+     - 22
+     - 18
+     - 22
+     - 19
 
 The visibility operand and each crossbar output reach every multiplier. Each is registered again
 beside its group of multipliers in copies marked ``(* keep *)``, so that no array register drives
@@ -283,8 +310,9 @@ Input stage, slot grid and output buffer
 
 A free-running slot counter starts with the compute reset. ``vis_ready`` is high only in the last
 cycle of a slot, so acceptances are always a whole number of slots apart and every visibility
-starts on the slot grid. A visibility with D directions occupies D slots of the array, and the
-next one is accepted no earlier than D slots later.
+starts on the slot grid. After a compute reset ``vis_ready`` is first high in the cycle after edge
+R + S, so visibilities are accepted only at edges R + 1 + k·S. A visibility with D directions
+occupies D slots of the array, and the next one is accepted no earlier than D slots later.
 
 The output buffer holds 16 corrected matrices, counting the one on the output register. The input
 stage keeps a credit count of free entries, takes D credits at each acceptance, and gets one back
@@ -420,9 +448,9 @@ replicated flops, so it acts two edges after the port changes.
 
 A reset of one domain alone leaves the other running. A compute reset keeps the AXI4-Lite slave
 working, which answers every transaction performed while the compute domain is in reset with
-SLVERR, and accepts none while it sees the reset. An AXI4-Lite reset leaves the registers, counters,
-tables and the correction stream untouched. The signals that cross between the domains take these
-values while either side is in reset:
+SLVERR, and accepts none in the ``clk_axi`` cycles that the interface excludes (section Resets).
+An AXI4-Lite reset leaves the registers, counters, tables and the correction stream untouched.
+The signals that cross between the domains take these values while either side is in reset:
 
 .. list-table::
    :header-rows: 1
@@ -461,6 +489,8 @@ domain, 15 on ``clk`` balanced to within one flop and one on ``clk_axi``, with `
 ``scan_out[k]`` at the ends of chain k (chain 15 on ``clk_axi``). Clock gates are the kit's ICG
 cells behind ``jcu_clock_gate``, with ``scan_en`` on the test enable. The scan ports stand in the
 RTL with ``scan_out`` tied low. The flow replaces the flops and stitches the chains by location.
+After a scan session the state of the block is undefined, as after power-up, so both resets and a
+full reload must follow it.
 
 Floorplan, power and clock tree
 -------------------------------
