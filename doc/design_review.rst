@@ -417,6 +417,9 @@ is at its minimum length of 8 ``clk`` or 4 ``clk_axi`` cycles unless the table s
      - ``reset``, from 8 ``clk`` edges before the request to 11 after it
    * - ``rst_n`` one cycle longer than the minimum, which moves the slot grid against ``clk_axi``
      - ``axi``
+   * - No transfer accepted at any ``clk_axi`` edge from E + 4 to R + 4 of a compute reset
+     - ``reset`` and ``reset`` seed 4, at every compute reset. ``tests/unit/regs`` holds all three
+       valids high from E + 2, with E on and between ``clk_axi`` edges and 8 and 9 cycles low
    * - Both resets after a scan session
      - ``scan``
 

@@ -8,7 +8,7 @@ copy. The Jones stream and the AXI4-Lite slave are on the north edge, and the cl
 reset and the scan ports on the south edge. The ports and registers are specified in the interface
 specification (``doc/interface.rst``).
 
-The block is signed off in ``func`` and ``shift`` (release 2.3, run 015), and the views are built
+The block is signed off in ``func`` and ``shift`` (release 2.4, run 016), and the views are built
 from the final routed database of that run. It draws 39.2 mW at 1 GHz on the testbench's workload
 (TT, estimate, 8 mW of it the allowance for the SRAMs), 627 mW for the chip's 16 copies.
 
@@ -143,7 +143,7 @@ pins, after the chip's own derate and common-path credit, the latest arrival of 
 the earliest arrival of the other is at most 20 ps. A hold check from ``clk`` into ``clk_axi``
 pairs the earliest ``clk`` with the latest ``clk_axi``, so the early and late spread of the chip's
 own buffers counts into the 20 ps. The flat check below holds exactly this contract. The two trees inside the block are balanced to within 30 ps of
-each other (9.8 ps at SS in run 014). In scan shift both ports run at 100 MHz, and
+each other (9.1 ps at SS in run 016). In scan shift both ports run at 100 MHz, and
 ``s_axi_aclk`` is not divided.
 
 The timing model gives the insertion delay of each tree as the clock tree path of its port. OpenSTA
@@ -189,7 +189,7 @@ The block has 16 chains of muxed-D scan flops, stitched by location after placem
      - Length
    * - 0 to 14
      - ``clk``
-     - 562 or 563 flops, balanced to one flop
+     - 569 or 570 flops, balanced to one flop
    * - 15
      - ``s_axi_aclk``
      - 95 flops
@@ -367,32 +367,29 @@ flat.
 .. list-table::
    :header-rows: 1
 
-   * - Figure (run 015)
-     - Flat, ``clk_axi`` late
-     - Flat, ``clk_axi`` early
+   * - Figure (run 016)
+     - Flat, worse of ``clk_axi`` late and early
      - Block alone
    * - Worst setup inside the block, SS
-     - +13.07 ps
-     - +13.07 ps
-     - +13.07 ps
+     - +0.54 ps
+     - +0.54 ps
    * - Worst hold inside the block, FF
-     - +4.97 ps
-     - +7.67 ps
-     - +7.67 ps
+     - +6.33 ps
+     - +6.33 ps
    * - Hold from ``regs/counter[3]`` into the read data register, FF
-     - +4.97 ps
-     - n/a (not the worst)
-     - +16.86 ps
+     - +11.66 ps
+     - +23.21 ps
 
 The block alone is timed with its own constraints, which drive both clock ports from
 ``BUFx2_ASAP7_75t_R``. The ``clk`` port carries 14.2 fF and ``s_axi_aclk`` 2.7 fF, so alone
 ``clk`` reaches its pin 21 ps after ``clk_axi`` at FF, on top of the 20 ps that the constraints
 allow between the two as uncertainty. That favours hold from ``clk`` into ``clk_axi`` by the same
-amount, and the counter-to-read-data path reads +16.86 ps alone against +4.97 ps under the clock
+amount, and the counter-to-read-data path reads +23.21 ps alone against +11.66 ps under the clock
 contract. The ECO's hold target of 8 ps on the block less the 6 ps allowed for flat timing leaves
-2 ps, which the check enforces, and flat hold inside the block is +4.97 ps at its worst.
+2 ps, which the check enforces. In run 016 the worst hold inside the block lies within ``clk``,
+from the crossbar into the array, and reads +6.33 ps both flat and alone.
 
-Timed against the models, the port paths read as follows (run 015, worst over all ports; the run
+Timed against the models, the port paths read as follows (run 016, worst over all ports; the run
 record lists them by port class):
 
 .. list-table::
@@ -404,35 +401,35 @@ record lists them by port class):
      - Model harsher than flat, worst
    * - Setup at SS
      - flops
-     - 4.26 ps (``vis_valid``)
-     - 4.27 ps (``cor_data[59]``)
+     - 4.27 ps (``vis_valid``)
+     - 4.30 ps (``cor_data[33]``)
    * - Setup at SS
      - limits
-     - 4.04 ps (``scan_in[2]``)
-     - 4.72 ps (``cor_data[83]``)
+     - 4.00 ps (``vis_valid``)
+     - 4.96 ps (``cor_data[57]``)
    * - Hold at SS
      - flops
-     - 4.21 ps (``cor_data[60]``)
-     - 3.57 ps (``cor_ready``)
+     - 4.29 ps (``cor_data[33]``)
+     - 3.51 ps (``cor_ready``)
    * - Hold at SS
      - limits
-     - 4.65 ps (``cor_data[83]``)
-     - 4.15 ps (``jm_data[28]``)
+     - 4.84 ps (``cor_data[57]``)
+     - 4.12 ps (``jm_data[0]``)
    * - Setup at FF
      - flops
-     - 2.28 ps (``scan_in[1]``)
-     - 2.65 ps (``jm_ready``)
+     - 2.28 ps (``scan_in[8]``)
+     - 2.64 ps (``jm_ready``)
    * - Setup at FF
      - limits
-     - 2.49 ps (``jm_last``)
-     - 2.73 ps (``cor_data[83]``)
+     - 2.49 ps (``scan_in[8]``)
+     - 2.94 ps (``cor_data[57]``)
    * - Hold at FF
      - flops
-     - 2.51 ps (``scan_out[4]``)
-     - 2.26 ps (``cor_ready``)
+     - 2.51 ps (``vis_ready``)
+     - 2.27 ps (``cor_ready``)
    * - Hold at FF
      - limits
-     - 2.65 ps (``cor_data[45]``)
+     - 2.88 ps (``cor_data[57]``)
      - 2.63 ps (``scan_in[7]``)
 
 The chip therefore times every port against the models with a margin of 5 ps, in setup and hold at
@@ -462,13 +459,13 @@ checks. The top-level testbench compares every output of the RTL and the netlist
 Open items
 ----------
 
-The block's hold slack at FF is +7.7 ps in sign-off in both modes (run 015). The sign-off tool's
-closing notes (section "asap7, at 20,000 cells and more") report hold inside a block 4 to 6 ps
-worse in flat chip timing than alone, so the ECO stage repairs hold to 8 ps on the extracted block.
-Under the clock contract the flat check reads the block's internal hold at FF as +4.97 ps flat,
-against +7.67 ps alone; the worst path runs from an event counter to the AXI4-Lite read data
-register, from ``clk`` into ``clk_axi``, and reads +16.86 ps alone because the block's own
-constraints let ``clk`` reach its pin 21 ps after ``clk_axi`` (section Flat timing). The block's
-constraints were left as signed off. The models' port figures lie within 5 ps of flat, with 0.35 ps
-to spare at the worst (hold at SS, ``cor_data[83]`` at the models' limits). The review of the clock
+The block's hold slack at FF is +6.3 ps in sign-off in both modes (run 016), and its setup slack
+at SS +0.5 ps. The sign-off tool's closing notes (section "asap7, at 20,000 cells and more") report
+hold inside a block 4 to 6 ps worse in flat chip timing than alone, so the ECO stage repairs hold
+to 8 ps on the extracted block. Under the clock contract the flat check reads the block's internal
+hold at FF as +6.33 ps, the same as alone. The path from an event counter to the AXI4-Lite read
+data register, from ``clk`` into ``clk_axi``, reads +11.66 ps flat and +23.21 ps alone because the
+block's own constraints let ``clk`` reach its pin 21 ps after ``clk_axi`` (section Flat timing).
+The block's constraints were left as signed off. The models' port figures lie within 5 ps of flat,
+with 0.16 ps to spare at the worst (hold at SS, ``cor_data[57]`` at the models' limits). The review of the clock
 plan lists the tree's remaining minor findings (``doc/design_review.rst``, fourth review).

@@ -424,7 +424,7 @@ check derate to the block. The project check ``flat_timing`` compares the models
 timed flat under two test tops (a flop on each port; each input at ``max_transition`` and each
 output at ``max_capacitance``), in setup and hold at SS and FF, under the clock contract, and fails
 when a model reads any port path more than 5.0 ps more kindly or when the block's flat hold is under
-2 ps. Run 015: worst kinder 4.65 ps, flat internal hold at FF +4.97 ps.
+2 ps. Run 016: worst kinder 4.84 ps, flat internal hold at FF +6.33 ps.
 
 Resets are synchronous and active low. Each is registered once at its port and distributed through
 replicated flops, so it acts two edges after the port changes.
@@ -722,9 +722,10 @@ their timing summaries.
      - none
      - The sign-off tool's closing notes (section "asap7, at 20,000 cells and more") report hold
        inside a block 4 to 6 ps worse in flat chip timing than alone. The flow's extraction and
-       sign-off's gave the same worst hold slack at FF within 0.1 ps in run 012. Under the clock
-       contract the flat check reads the block's hold at FF as +4.97 ps flat against +7.67 ps alone
-       (run 015), above the 2 ps that it enforces.
+       sign-off's gave the same worst hold slack at FF within 0.1 ps in run 012. The repair
+       reaches 8 ps on the extracted wires, and the routing of its own changes can lose some of
+       it (+6.3 ps at FF in sign-off in run 016). Under the clock contract the flat check reads the
+       block's hold at FF as +6.33 ps flat and alone (run 016), above the 2 ps that it enforces.
 
 The route stage repairs slew, capacitance and fanout on global-route wires with a slew margin of
 25%, so that a net routed round an SRAM still meets the 320 ps limit of the cells' Liberty. In

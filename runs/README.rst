@@ -169,9 +169,21 @@ Each run that decided something has a record beside this table. Slack is the wor
      - 0
      - 63,597 synthesized, 68,648 placed
      - 10,188
+   * - 016
+     - 9b7f8f6
+     - ``make signoff`` in a clean clone, one commit at 8 threads: the slave refuses transfers from
+       the first ``clk_axi`` cycle of a compute reset; new layout
+     - +0.5
+     - 0.0
+     - +6.3
+     - 0
+     - 0
+     - 63,227 synthesized, 67,214 placed
+     - 10,053
 
-``runs/signoff.csv`` holds the figures of run 014 as ``signoff run --record`` wrote them; run 015's
-build has the same layout and passed the ``record`` check against it unchanged.
+``runs/signoff.csv`` holds the figures of run 016 as ``signoff run --record`` wrote them from its
+build. Run 016's own ``make signoff`` failed only the ``record`` check, against run 014's figures
+(wire length 4.5% shorter).
 
 Project checks
 --------------
@@ -187,8 +199,10 @@ Project checks
      - Run 013
      - Run 014
      - Run 015
+     - Run 016
    * - Four-state reset (Icarus), control outputs known after reset
      - none unknown
+     - pass
      - pass
      - pass
      - pass
@@ -203,6 +217,7 @@ Project checks
      - pass
      - pass
      - pass
+     - pass
    * - Array register sinks on the final database
      - at most 24
      - 20
@@ -211,9 +226,11 @@ Project checks
      - 21
      - 19
      - 19
+     - 24
    * - Array clones equivalent
      - every clone
      - 548 proved
+     - pass
      - pass
      - pass
      - pass
@@ -227,6 +244,7 @@ Project checks
      - 55.3%
      - 55.4%
      - 55.4%
+     - 55.4%
    * - SLVT share of cells
      - at most 35%
      - 26.5%
@@ -235,6 +253,7 @@ Project checks
      - 28.1%
      - 25.1%
      - 25.1%
+     - 28.3%
    * - Mean insertion delay, ``clk`` against ``clk_axi``
      - within 30 ps
      - 36.6 ps
@@ -243,9 +262,11 @@ Project checks
      - 0.1 ps
      - 9.8 ps
      - 9.8 ps
+     - 9.1 ps
    * - Views: ports of LEF, Liberty and netlists agree, every arc timed
      - no fault
      - not run
+     - pass (525 port bits)
      - pass (525 port bits)
      - pass (525 port bits)
      - pass (525 port bits)
@@ -259,6 +280,7 @@ Project checks
      - pass (hold +9.13 ps flat and alone, model 36.8 and 17.1 ps kinder)
      - pass (hold +0.55 ps flat and +7.67 ps alone, model 39.1 and 17.1 ps kinder)
      - pass (hold +4.97 ps flat and +7.67 ps alone, model at most 4.65 ps kinder)
+     - pass (hold +6.33 ps flat and alone, model at most 4.84 ps kinder)
    * - SRAM clock pins, each driven by its own gate; arrivals and hold into the SRAMs at FF
      - own gate, hold at least 6 ps
      - not run
@@ -267,6 +289,7 @@ Project checks
      - fails when run on its database afterwards (a buffer drives each pin)
      - pass (hold +8.8 ps or more)
      - pass (hold +8.8 ps or more)
+     - pass (hold +18.8 ps or more)
 
 Open items
 ----------
@@ -310,5 +333,12 @@ contract at FF. Run 015's check holds the contract (+4.97 ps flat, +7.67 ps alon
 constraints drive both clock ports from the same cell while their loads differ by 11.5 fF, so alone
 the paths between the clocks are timed 21 ps away from the contract at FF; not changed in this
 release. The models read every port within 5 ps of flat with 0.35 ps to spare (run 015).
+
+The register unit test (``tests/unit/regs``) fails its power-up case on seeds that its script does
+not run: on seeds 12, 14, 15, 18, 19, 20, 25, 26, 27 and 30 of 1 to 30, "reset values of every
+register" reads ``swap pulses is 1, expected 0`` at edge 95, with this RTL and the previous one,
+because ``swap_request`` starts random before the compute reset acts and the test counts that
+pulse. The script runs seeds 1 to 3, which pass. The early smoke test ``tests/unit/top/run.sh``,
+which CI does not run, stops in its Verilator lint step on MULTIDRIVEN in ``rtl/jcu_array.sv``.
 
 Run 007's two misses, hold at FF and the static drop on VDD, were closed in runs 009 to 012.

@@ -7,12 +7,13 @@ station Jones matrices arrive raw from the calibration solver and are inverted o
 256x128 SRAM tables, an active and a shadow set. The block is a flat ASAP7 hard macro closed at
 1.0 GHz at SS (0.63 V, 100 C), and the correlator chip carries 16 copies.
 
-![Routed jcu from run 014, whose layout run 015 repeats exactly: the four SRAMs as columns across the core, the determinant-reciprocal unit in the channel between the two pairs, the Jones and AXI4-Lite pins on the north edge between the pairs, visibilities in on the west edge and corrected matrices out on the east edge, M8 and M9 supply straps over the whole block](doc/images/jcu_routed.png)
+![Routed jcu from run 016: the four SRAMs as columns across the core, the determinant-reciprocal unit in the channel between the two pairs, the Jones and AXI4-Lite pins on the north edge between the pairs, visibilities in on the west edge and corrected matrices out on the east edge, M8 and M9 supply straps over the whole block](doc/images/jcu_routed.png)
 
-**Status: signed off, release 2.3.** `make signoff` on a clean clone of the release commit gives
-`SIGNOFF PASS` in `func` and `shift` (run 015, `runs/015-timing-models.rst`), at the frozen
+**Status: signed off, release 2.4.** `make signoff` on a clean clone of the release commit gives
+`SIGNOFF PASS` in `func` and `shift` (run 016, `runs/016-compute-reset-refusal.rst`), at the frozen
 outline of 207.414 x 130.410 um (27,048.9 um2) with T in Q5.17, with 39.2 mW on the workload
-against a goal of 40 mW, and every project check passes. The timing models carry the block's own
+against a goal of 40 mW, and every project check passes. The AXI4-Lite slave accepts no transfer
+from the first `clk_axi` cycle in which the compute domain is in reset. The timing models carry the block's own
 derates in their setup and hold values, give the earliest clock-to-output in a twin for min
 analysis and state the transitions and loads they hold for, so the chip times every port against
 them with 5 ps of margin, which the flat check enforces in setup and hold at SS and FF. Each SRAM,
@@ -24,30 +25,30 @@ are given in `doc/integration.rst`. The limits of the tests are listed in `runs/
 
 ## Targets
 
-Figures come from run 015, one `make signoff` on a clean clone of commit 754d4a5 at the
-Makefile's 8 threads, unless the row names another run. Its layout is identical to run 014's. The SRAM has only a typical timing view,
+Figures come from run 016, one `make signoff` on a clean clone of commit 9b7f8f6 at the
+Makefile's 8 threads, unless the row names another run. The SRAM has only a typical timing view,
 so slack on paths through it, and the power, are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput | 250 M matrices/s | 250.0 | 015, bench `workload` |
-| Latency, input to first direction (item 4) | at most 20 cycles, constant | 18 on every output, every direction count, both table parities, with table updates and swaps in traffic | 015, bench `workload`, `dircount`, `swap` |
-| Setup at SS, routed, extracted | 0 ps | +13.1 ps | 015 |
-| Hold at FF, routed, extracted | 0 ps (6 ps for the chip's flat timing) | +7.7 ps in `func` and `shift` | 015 |
-| Signal transition at SS | at most 320 ps | 252.5 ps, no pin over | 015 |
-| Clock port skew | within 50 ps of the mean | 21.2 ps | 015 |
-| Clock slew at TT | at most 60 ps | 49.4 ps | 015 |
-| Insertion delay, `clk` against `clk_axi` | within 30 ps | 9.8 ps | 015 |
-| Outline | 1.6:1, 54% starting utilization | 207.414 x 130.410 um, 55.4% (60.5% final) | 015 |
-| Layers | signals M1 to M7, M8 and M9 power only | as required | 015 |
-| SLVT share | at most 35% of cells | 25.1% | 015 |
-| Array register fanout (item 7) | at most 24 sinks, clones equivalent | 19 sinks, every clone proved equivalent | 015 |
-| Static IR drop | at most 3% per rail | VDD 1.69%, VSS 1.14% (estimate, 2 mW an SRAM) | 015 |
-| Power, workload at 1 GHz | at most 40.0 mW | 39.2 mW (estimate, typical-only SRAM view; 8 mW of it is the limits' allowance for the SRAMs) | 015 |
-| Size | about 50,000 placed cells (estimate) | 63,597 after synthesis, 68,648 placed with taps, fill aside | 015 |
-| DRC, LVS | no marker beyond a stock block's | pass | 015 |
-| Timing models against flat timing | at most 5 ps kinder, setup and hold at SS and FF | 4.65 ps worst (hold at SS, `cor_data[83]` at the models' limits) | 015 |
-| Sign-off, `func` and `shift` | SIGNOFF PASS | SIGNOFF PASS, 29 passed | 015 |
+| Throughput | 250 M matrices/s | 250.0 | 016, bench `workload` |
+| Latency, input to first direction (item 4) | at most 20 cycles, constant | 18 on every output, every direction count, both table parities, with table updates and swaps in traffic | 016, bench `workload`, `dircount`, `swap` |
+| Setup at SS, routed, extracted | 0 ps | +0.5 ps | 016 |
+| Hold at FF, routed, extracted | 0 ps (6 ps for the chip's flat timing) | +6.3 ps in `func` and `shift` | 016 |
+| Signal transition at SS | at most 320 ps | 302.7 ps, no pin over | 016 |
+| Clock port skew | within 50 ps of the mean | 19.0 ps | 016 |
+| Clock slew at TT | at most 60 ps | 39.9 ps | 016 |
+| Insertion delay, `clk` against `clk_axi` | within 30 ps | 9.1 ps | 016 |
+| Outline | 1.6:1, 54% starting utilization | 207.414 x 130.410 um, 55.4% (60.0% final) | 016 |
+| Layers | signals M1 to M7, M8 and M9 power only | as required | 016 |
+| SLVT share | at most 35% of cells | 28.3% | 016 |
+| Array register fanout (item 7) | at most 24 sinks, clones equivalent | 24 sinks, every clone proved equivalent | 016 |
+| Static IR drop | at most 3% per rail | VDD 1.68%, VSS 1.10% (estimate, 2 mW an SRAM) | 016 |
+| Power, workload at 1 GHz | at most 40.0 mW | 39.2 mW (estimate, typical-only SRAM view; 8 mW of it is the limits' allowance for the SRAMs) | 016 |
+| Size | about 50,000 placed cells (estimate) | 63,227 after synthesis, 67,214 placed with taps, fill aside | 016 |
+| DRC, LVS | no marker beyond a stock block's | pass | 016 |
+| Timing models against flat timing | at most 5 ps kinder, setup and hold at SS and FF | 4.84 ps worst (hold at SS, `cor_data[57]` at the models' limits) | 016 |
+| Sign-off, `func` and `shift` | SIGNOFF PASS | SIGNOFF PASS, 29 passed | 016 |
 
 The planned size was corrected from the first synthesis, as the specification explains.
 
@@ -147,7 +148,7 @@ OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout, and the s
 | `make synth`, `floorplan`, `pdn`, `place` | The flow through placement, into `build/jcu/` |
 | `make cts`, `route`, `finish`, `views` | Clock tree, routing, GDS and the hand-off views |
 | `make eco` | The last hold and setup repair, on the routed database and its extraction, ahead of `finish` (part of `make signoff`). It stops unless the router ends with no violation and leaves the other nets' wires in place |
-| `make signoff` | Rebuilds everything and runs `signoff` and the project's own checks (3 hours 37 minutes in run 015 at 8 threads with other work beside it, 3 hours 17 minutes in run 014; 27 GB in detailed routing) |
+| `make signoff` | Rebuilds everything and runs `signoff` and the project's own checks (3 hours 8 minutes in run 016 at 8 threads with other work beside it at first, 3 hours 37 minutes in run 015; 27 GB in detailed routing) |
 | `make picture` | The layout picture above, from the final database |
 | `tests/eco/planted_short [BUILD]` | The ECO stage on a copy of a routed build with a short planted on M3 must stop (about 22 minutes at 4 threads, not in CI) |
 | `tests/flat/bad_inputs VIEWS [VIEWS]` | The flat-timing check on a build's views, on the same views with the SPEF read without its instance path, with `write_timing_model`'s own models from the build's objects folder, with run 014's test top that pairs the clocks' arrivals side by side, and on views with a model known to be too kind (about 16 minutes, not in CI) |
