@@ -46,7 +46,16 @@ Verdicts
 ``record`` failed on one item, as expected for a new layout: wire length 368,804 um against run
 014's 386,176 (bound 2%). Every other recorded figure was within its bound.
 ``runs/signoff.csv`` was then written from this build with ``signoff run --record`` and committed
-with the release.
+in 5ed45ff. In the same clone at 5ed45ff, ``make signoff`` found every stage up to date and ran the
+checks alone, and ``signoff run --release`` (its own output folder) ran on the same build beside a
+CI dry run of 5ed45ff:
+
+.. code-block:: text
+
+   make signoff (5ed45ff):  SIGNOFF PASS jcu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+                            project checks 11 passed, 0 failed
+   signoff run --release:   SIGNOFF PASS jcu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   CI dry run (.ci/run, clean clone, empty HOME): 16 passed, 0 failed
 
 Against run 015
 ---------------

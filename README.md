@@ -52,9 +52,32 @@ so slack on paths through it, and the power, are estimates.
 
 The planned size was corrected from the first synthesis, as the specification explains.
 
+## Release 2.4
+
+Release 2.4 is commit 5ed45ff. Its layout comes from commit 9b7f8f6, the RTL change: one `make
+signoff` in a clean clone of 9b7f8f6, from an empty build folder, at the thread counts that the
+Makefile pins (8 in every stage), with the locked limits beside the clone, built run 016 in 3 hours
+8 minutes. That run failed only sign-off's `record` check, which compared the new layout with the
+figures recorded from run 014. Commit 5ed45ff adds `runs/signoff.csv` recorded from run 016's
+build, with documents, run records and the layout picture, none of which the build reads. In the
+same clone at 5ed45ff, `make signoff` found every stage up to date and ran the checks alone, and
+`signoff run --release` ran on the same build:
+
+```
+make signoff:            SIGNOFF PASS jcu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+project checks:          11 passed, 0 failed
+signoff run --release:   SIGNOFF PASS jcu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+```
+
+The AXI4-Lite slave accepts no transfer at a `clk_axi` edge two or three `clk` edges after an edge
+at which the compute reset acted (`doc/interface.rst`, section Resets). The margins are thinner
+than release 2.3's: setup at SS +0.5 ps, hold at FF +6.3 ps, 24 sinks on the array's worst register
+against a limit of 24, and the models 4.84 ps kinder than flat at worst against a bound of 5 ps
+(`runs/016-compute-reset-refusal.rst`).
+
 ## Release 2.3
 
-Release 2.3 is commit 754d4a5. One `make signoff` in a clean clone of it, from an empty build
+Release 2.3, superseded by 2.4, is commit 754d4a5. One `make signoff` in a clean clone of it, from an empty build
 folder, at the thread counts that the Makefile pins (8 in every stage), with the locked limits
 beside the clone, built run 015 in 3 hours 37 minutes, and `runs/signoff.csv` was already true of
 it. The commits after 754d4a5 change only documents, run records, `tests/flat/bad_inputs` and
@@ -144,7 +167,7 @@ OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout, and the s
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: sign-off checks lock, design, bench, mutants and coverage, the unit and script tests, the flow through placement, the early sign-off and the floorplan and scan check (about 21 minutes in a dry run of 0ba8002) |
+| `make ci` | The test command: sign-off checks lock, design, bench, mutants and coverage, the unit and script tests, the flow through placement, the early sign-off and the floorplan and scan check (about 21 minutes in a dry run of 5ed45ff) |
 | `make synth`, `floorplan`, `pdn`, `place` | The flow through placement, into `build/jcu/` |
 | `make cts`, `route`, `finish`, `views` | Clock tree, routing, GDS and the hand-off views |
 | `make eco` | The last hold and setup repair, on the routed database and its extraction, ahead of `finish` (part of `make signoff`). It stops unless the router ends with no violation and leaves the other nets' wires in place |
