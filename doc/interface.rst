@@ -362,9 +362,12 @@ from that edge on, so a read that samples at that edge includes the event.
      - A + L + 1 + S·d, with L the latency at that ``NUM_CMUL`` (18 and S = 4 at 4), with or
        without back-pressure
    * - Inverse written to its table, singular or not, second beat accepted at edge B
-     - ``MATRIX_COUNT``, ``SINGULAR_COUNT``, ``FLAGS[0]``
-     - The edge of the table write: B + 33 in an idle unit, at most B + 54 when matrices queue
-       (``NUM_CMUL`` = 4), and always before the sets change at the next swap
+     - ``MATRIX_COUNT``
+     - B + 33 in an idle unit, at most B + 54 when matrices queue (``NUM_CMUL`` = 4), and always
+       before the sets change at the next swap
+   * - Singular matrix handed to the write buffer
+     - ``SINGULAR_COUNT``, ``FLAGS[0]``
+     - B + 32 in an idle unit, and at least one edge before ``MATRIX_COUNT`` counts it
 
 Responses
 ~~~~~~~~~

@@ -200,10 +200,10 @@ A swap is requested by writing 1 to bit 0 of the ``SWAP`` register and acts as a
    visibility accepted at that edge takes the new set.
 
 Outside the table clear, with W the edge that takes the ``SWAP`` write, the sets change at the
-first slot boundary at or after W + 4 in an idle unit, and at most 58 edges after the later of W
-and the edge that accepts the last beat of a partly received matrix (``NUM_CMUL`` = 4). A swap
-requested during the table clear changes the sets at the first slot boundary at or after R + 258,
-R being the first edge that samples ``rst_n`` high.
+first slot boundary at or after W + 4 in an idle unit, and at most the longest swap time of the
+table in section Latency after the later of W and the edge that accepts the last beat of a partly
+received matrix. A swap requested during the table clear changes the sets at the first slot
+boundary at or after R + 258, R being the first edge that samples ``rst_n`` high.
 
 Since the sets change at a slot boundary whether or not a visibility arrives, a swap completes
 without visibility traffic, for example when software loads the first solution and polls
@@ -300,6 +300,12 @@ follows S·d cycles after the first, and only the planned value is held to the l
      - 18
      - 22
      - 19
+   * - Longest swap time (edges after the later of W and the last beat of a partial matrix)
+     - 69
+     - 60
+     - 58
+     - 58
+     - 57
 
 The visibility operand and each crossbar output reach every multiplier. Each is registered again
 beside its group of multipliers in copies marked ``(* keep *)``, so that no array register drives

@@ -12,8 +12,7 @@ station Jones matrices arrive raw from the calibration solver and are inverted o
 **Status: signed off, release 2.4.** `make signoff` on a clean clone of the release commit gives
 `SIGNOFF PASS` in `func` and `shift` (run 016, `runs/016-compute-reset-refusal.rst`), at the frozen
 outline of 207.414 x 130.410 um (27,048.9 um2) with T in Q5.17, with 39.2 mW on the workload
-against a goal of 40 mW, and every project check passes. The AXI4-Lite slave accepts no transfer
-from the first `clk_axi` cycle in which the compute domain is in reset. The timing models carry the block's own
+against a goal of 40 mW, and every project check passes. The timing models carry the block's own
 derates in their setup and hold values, give the earliest clock-to-output in a twin for min
 analysis and state the transitions and loads they hold for, so the chip times every port against
 them with 5 ps of margin, which the flat check enforces in setup and hold at SS and FF. Each SRAM,
